@@ -1,0 +1,650 @@
+Rosendale-BCE base-call engine specification
+=============================================
+
+The engine calls bases for one camera swath of a two-channel sequencing-by-synthesis chip. For every
+cluster of the tile it reads a 128-bit state record and two channel intensities from memory, runs one step
+of an extended Kalman filter, and writes back the updated record and an 8-bit call (2-bit base, 6-bit
+quality). The chip carries four engines, one per swath. The engine is built in ASAP7 with
+OpenROAD-flow-scripts and runs at 1.10 GHz, the clock of the LPDDR5X-8800 controller, so records reach it
+without a clock crossing.
+
+The work is done in four identical lane partitions under a top level. A lane finishes one cluster every 8
+cycles, so the engine finishes one every 2 cycles, 550 million clusters a second.
+
+=============== ========== ============= ================= ================== ===============================
+Level           Module     Sign-off name Instances         Own cells (est.)   SRAMs
+=============== ========== ============= ================= ================== ===============================
+top             bce_engine engine        1                 15,000             3 x 256x128, 1 x 128x64
+lane partition  bce_lane   lane          u_lane0 to 3      23,000             4 x 256x128
+=============== ========== ============= ================= ================== ===============================
+
+The lane is hardened once and placed four times, so the engine holds about 107,000 cells and 20 SRAMs, of
+which 38,000 cells are unique. Cell counts marked as estimates are replaced by measured ones after the first
+synthesis. The ports and registers are specified in the interface description. This document explains how
+the engine works and why its numbers are what they are.
+
+A run
+-----
+
+Software prepares a run over AHB-Lite. It writes the per-cycle table (phasing priors and noise for each of
+the 128 sequencing cycles), the cluster count N, the sequencing cycle index, three base addresses (records,
+intensities, calls), the gain step and the starting gains, and then sets CONTROL.start. The run copies all
+of these at its start, so the registers can be prepared for the next run while one is going on.
+
+Cluster ``i`` is dealt to lane ``i mod 4`` as that lane's slot ``i div 4``, so lane ``l`` gets
+``ceil((N - l) / 4)`` clusters (none if ``N <= l``). For every cluster the engine reads the record at
+``RECORD_BASE + 16 i`` and the intensities at ``INTENSITY_BASE + 4 i``, and writes the updated record back
+in place and the call to ``CALL_BASE + i``. When the last write response has arrived, the final gains are
+written back to the GAIN registers, STATUS.done is set and the interrupt is raised if it is enabled.
+
+A run always produces the same calls and records for the same inputs. The results depend neither on memory
+latency nor on back-pressure, because the gain sets are tied to cluster numbers (see `Gain filter`_) and the
+lanes are dealt in lockstep. The reference model (``model/bce_model.py``) computes a whole run from its
+inputs, and the testbench compares every record, call and the final gains against it.
+
+Memory traffic
+~~~~~~~~~~~~~~
+
+Per cluster, the read channel carries 1.25 beats of 128 bits (the record and a quarter beat of intensities)
+and the write channel 1.06 beats (the record and one sixteenth of a call beat). At one cluster every 2
+cycles that is 0.63 beats a cycle on R and 0.53 on W, so a single 128-bit AXI4 port carries it with headroom.
+The engine uses 16-beat INCR bursts, splits them at 4 KiB boundaries, and keeps up to 16 bursts in flight in
+each direction. With about 200 cycles of memory latency, 0.63 beats a cycle needs 125 beats, or 8 bursts, in
+flight, so 16 leaves a factor of two.
+
+No stall is budgeted in steady state, so every feeder keeps headroom.
+
+================================ ================================== ==========
+Resource                         Load at one cluster per 2 cycles   Busy
+================================ ================================== ==========
+AXI read data                    1.25 beats / 2 cycles              63%
+AXI write data                   1.06 beats / 2 cycles              53%
+record staging SRAM (each of 2)  0.25 writes + 0.25 reads a cycle   50%
+intensity and call staging SRAM  0.125 + 0.125 + 0.031 + 0.031      31%
+lane fetch port (each)           3 beats / 8 cycles                 38%
+lane drain port (each)           3 beats / 8 cycles                 38%
+lane record SRAM (each of 4)     1 read + 1 write / 16 cycles       13%
+================================ ================================== ==========
+
+Units and pipeline
+------------------
+
+Top
+~~~
+
+The top's units sit in the spine between the lanes.
+
+==================== ==========================================================================================
+Unit                 Function
+==================== ==========================================================================================
+AXI master           read and write engines, burst and ID tracking, 4 KiB splitting, error responses
+record staging       two 256x128 SRAMs, striped by beat parity, holding records fetched a lane batch ahead
+intensity staging    one 256x128 SRAM holding intensities until their slot is dealt, and calls packed 16 to a beat
+write FIFO           registers between the lanes' drain ports and the W channel for updated records
+dealer               feeds the four lanes' fetch ports in lockstep, in slot order
+collector            gathers the drain ports in cluster order, packs calls and records into W beats
+gain filter          tracks the tile's gains and crosstalk and broadcasts W = G^-1 to the lanes
+cycle table          128x64 SRAM of per-cycle priors and noise, read once at run start and broadcast
+run control          owns the engine (idle, run or BIST), starts, completes and aborts runs
+register file        AHB-Lite slave in ``hclk``, with request and acknowledge crossings into ``clk``
+TAP                  IEEE 1149.1 controller with IDCODE, BYPASS and the two BIST instructions
+BIST sequencer       March C- engines and collars for the four top SRAMs, and the start and result of the lanes'
+==================== ==========================================================================================
+
+Records are fetched one lane batch ahead of the work. The two record staging SRAMs take even and odd beats,
+so each sees a quarter of a write and a quarter of a read a cycle. Intensities are fetched just ahead of the
+batch in work, because holding them a batch early would take 512 x 32 bits of flops in each lane. Updated
+records leave the lanes one batch after their calls and go through a register FIFO to the W channel, since
+the lanes' drain banks already hold the whole batch.
+
+Lane
+~~~~
+
+A lane holds 1,024 records in four 256x128 SRAMs, as two banks of 512. A lane batch is 512 slots. During
+batch ``k`` the work bank sees one read and one in-place write per cluster, and the other bank sees one
+drain read of batch ``k-1`` and one prefetch write of batch ``k+1`` per slot. The roles swap at each batch
+boundary. Slot ``s`` lives in SRAM ``s[0]`` of its bank at address ``s[8:1]``, and a drain read of a slot
+always comes before the prefetch write of the same slot. Single-port SRAMs are therefore enough.
+
+Work on batch ``k+1`` starts when batch ``k`` is complete and all records of batch ``k+1`` are in.
+Intensities wait only in a short FIFO, because they arrive just in time.
+
+The lane's fetch and drain ports are 64 bits wide with valid and ready. A cluster takes three beats each way
+(the record in two, then its intensities or its call). The datapath never stalls. The lane admits a cluster
+only when its output buffers have room for every cluster in flight, so a full drain bank stalls the dealer,
+not the pipeline.
+
+The pipeline of one cluster runs these steps in order:
+
+#. record read and unpack, process noise added to the covariance diagonal
+#. gain and crosstalk correction of the intensities, ``yc = W y``
+#. prediction of both channels for the dark hypothesis, and its innovation
+#. ``M = P H^T`` and the innovation covariance ``S = H M + R``
+#. inversion of ``S`` (seed table and one Newton-Raphson step)
+#. Mahalanobis scores of the four hypotheses, call of the nearest, quality from the gap to the second
+#. Kalman gain ``K = M S^-1`` and covariance update ``P - K M^T``
+#. state update with the called hypothesis, record pack and write
+
+The innovation and prediction of the called hypothesis leave on the lane's innovation port for the gain
+filter, one per cluster.
+
+Multiplier schedule
+~~~~~~~~~~~~~~~~~~~
+
+Every multiplication of a cluster goes through one shared set of ``MULTIPLIERS`` pipelined 18x18 signed
+multipliers, under a static modulo schedule of the 64 products. A lane therefore accepts one cluster every
+``ceil(64 / MULTIPLIERS)`` cycles and keeps several clusters in flight. The parameter defaults to 8 (8 cycles
+a cluster) and the top never overrides it.
+
+============== ========================== =========================== ============================================
+MULTIPLIERS    Cycles per cluster (lane)  Engine, clusters / 1,000    Use
+============== ========================== =========================== ============================================
+6              11                         364                         below the required rate
+7              10                         400                         below the required rate
+8              8                          500                         planned
+9              8                          500                         one multiplier idle one slot in nine
+10             7                          571                         usable if the gain filter recurs in 28 cycles
+============== ========================== =========================== ============================================
+
+The products per step are counted in the table below, which is also the order of the reference arithmetic.
+
+================================================= ========
+Step                                              Products
+================================================= ========
+gain and crosstalk correction                     4
+prediction (lead times prior, both channels)      2
+``M = P H^T``                                     6
+``S = H M + R``                                   3
+determinant of ``S``                              2
+reciprocal (seed, one Newton-Raphson step)        2
+``S^-1``                                          3
+``w = S^-1 v``                                    4
+scores                                            8
+Kalman gain ``K``                                 12
+covariance update                                 12
+state update                                      6
+total                                             64
+================================================= ========
+
+.. note::
+
+   The modulo schedule table (each of the 64 products against its issue cycle and multiplier) is fixed
+   with the lane datapath and goes here.
+
+Arithmetic and formats
+----------------------
+
+The arithmetic is defined bit-exactly by ``model/lane_math.py``, which the RTL reproduces. This section
+explains it. Every product comes from an 18x18 signed multiplier as 36 bits. A rounded product adds half an
+LSB of the result and shifts right arithmetically, then saturates to 18 bits. A paired product sums two full
+products before it rounds and saturates once. A full product keeps its 36 bits. Sums are exact and
+saturated once at the end.
+
+============================== =========================================== =====================
+Quantity                       Format                                      Unit
+============================== =========================================== =====================
+intensities ``y0``, ``y1``     16-bit unsigned                             counts
+corrected intensities          18-bit signed                               counts
+innovations and predictions    18-bit signed                               counts
+brightness ``a``               16-bit unsigned in the record               counts
+lag and lead amplitudes        16-bit signed in the record                 counts
+covariance ``P``               18-bit signed, 13 bits in the record        V = 4 counts^2
+noise ``r``                    16-bit unsigned                             V
+``q_a`` and ``q_pq``           8-bit unsigned                              V
+priors ``j0``, ``j1``          Q0.15 in the table, used as Q0.17           probability - 1/2
+gains ``G`` and ``W = G^-1``   18-bit signed Q2.15                         
+inverse ``S^-1``               18-bit mantissa, per-cluster exponent ``e``  1/V
+Kalman gain ``K``              18-bit signed Q2.15                         
+scores                         21-bit signed                               counts^2 / V
+quality                        6-bit unsigned                              Phred
+============================== =========================================== =====================
+
+Bases are coded by the channels they light: bit 0 is channel 0 and bit 1 is channel 1, so 0 is G (dark),
+1 is C, 2 is T and 3 is A.
+
+Record
+~~~~~~
+
+========== ======== ===================================================================================
+Bits       Field    Meaning
+========== ======== ===================================================================================
+15:0       a        brightness, unsigned
+31:16      lag      amplitude of the strand lagging one base (phasing), signed
+47:32      lead     amplitude of the strand leading one base (prephasing), signed
+60:48      P00      covariance, unsigned 13 bits
+73:61      P11      covariance, unsigned 13 bits
+86:74      P22      covariance, unsigned 13 bits
+99:87      P01      covariance, signed 13 bits
+112:100    P02      covariance, signed 13 bits
+125:113    P12      covariance, signed 13 bits
+127:126    prev     base called in the previous cycle
+========== ======== ===================================================================================
+
+A stored covariance field is the 18-bit value divided by 16, rounded, and clamped (diagonal to 0 to 8,191,
+off-diagonal to -4,096 to 4,095). A read multiplies it by 16. The state fields are clamped to their widths
+when the record is packed.
+
+Cycle word and call
+~~~~~~~~~~~~~~~~~~~
+
+========== ======== ===================================================================================
+Bits       Field    Meaning
+========== ======== ===================================================================================
+63:48      j0       prior that the next base lights channel 0, minus one half, Q0.15
+47:32      j1       the same for channel 1
+31:16      r        measurement noise variance, V
+15:8       q_a      process noise added to P00 each cycle, V
+7:0        q_pq     process noise added to P11 and P22 each cycle, V
+========== ======== ===================================================================================
+
+The call byte is ``{base[1:0], quality[5:0]}``. In memory the intensities of a cluster are 32 bits
+``{ch1, ch0}``, four clusters to a beat, and calls are one byte a cluster, sixteen to a beat, cluster ``i``
+in byte ``i mod 16``.
+
+Prediction and update
+~~~~~~~~~~~~~~~~~~~~~
+
+The state of a cluster is its brightness ``a``, the lagging amplitude ``lag`` and the leading amplitude
+``lead``. The in-phase amplitude is ``a - lag - lead``. For hypothesis ``h`` the expected signal in channel
+``c`` is::
+
+    u_c(h) = lag * e_c(prev) + lead * (1/2 + j_c) + (a - lag - lead) * e_c(h)
+
+where ``e_c(b)`` is 1 if base ``b`` lights channel ``c``. The lagging strand shows the previous base, and the
+leading strand the next one, whose emission is known only as the cycle's prior. The filter linearises the
+prediction around the average hypothesis, so row ``c`` of ``H`` is ``(1/2, s_c / 2, j_c)`` with ``s_c = +1``
+if the previous base lit channel ``c`` and ``-1`` if not. One ``H`` serves all four hypotheses, which keeps
+the step at 64 products.
+
+The innovation covariance is ``S = H P H^T + r I``, in V. We score each hypothesis by its Mahalanobis
+distance relative to the dark one, ``score(h) = -2 a e(h)^T S^-1 v + a^2 e(h)^T S^-1 e(h)``, where ``v`` is
+the dark hypothesis' innovation. The lowest score is the call (ties go to the lower base code). The state is
+updated with the innovation of the called hypothesis, and the covariance with ``P - K M^T`` on its six
+distinct entries, with the diagonal clamped at zero.
+
+Inversion of S
+~~~~~~~~~~~~~~
+
+The determinant ``s00 s11 - s01^2`` is formed from two full products and held at least ``2^16``. It is
+normalised to a 17-bit mantissa ``m`` in ``[2^16, 2^17)`` and an exponent ``e``, so that
+``det = m * 2^(e - 16)``. The 8 bits after the leading one index a seed table of 256 entries::
+
+    seed[i] = min(2^17 - 1, round(2^25 / (256.5 + i)))
+
+which is the reciprocal of the middle of the mantissa's interval in Q0.17. One Newton-Raphson step follows,
+``t = m * seed >> 17``, ``r1 = seed * (2^17 - t) >> 16``. The seed is within 2^-9 of the reciprocal over the
+whole interval, and after the step the error is below 1.6 x 10^-5 (2^-16), set by the rounding of the two
+products. ``S^-1`` is then ``[s11, -s01; -s01, s00] * r1`` with the exponent carried as a variable right
+shift of ``e - 12`` in the scores and ``e - 15`` in the Kalman gain. The gain filter uses the same
+reciprocal for its own determinant and for the norm of a batch.
+
+Quality
+~~~~~~~
+
+Quality is the Phred value of the chance that the second-nearest hypothesis is the true one. For two
+hypotheses with the same covariance, their likelihood ratio is ``exp(-D / 2)``, where ``D`` is the difference
+of their squared Mahalanobis distances, so the error probability is at most ``exp(-D / 2)`` and::
+
+    Q = -10 log10(exp(-D / 2)) = 10 D / (2 ln 10) = 2.171 D
+
+The scores are in counts^2 / V, and V is 4 counts^2, so the gap between the two lowest scores is ``4 D``
+and ``Q = 0.5429 gap``. We use ``(gap * 139) >> 8`` (139 / 256 = 0.54297) and saturate at 63, the largest
+6-bit value::
+
+    Q = min(63, (gap * 139) >> 8)
+
+Q reaches 63 at a gap of 117, so the hardware compares the gap against 117 and multiplies only a 7-bit
+gap by the constant. A gap of 40, for example, gives Q 21, an error probability of about 1%.
+
+Gain filter
+-----------
+
+Channel gains and crosstalk belong to the tile, not to the cluster. The gain filter tracks them as a 2x2
+matrix ``G`` (Q2.15) from the innovations of the lanes, and the lanes correct their intensities with
+``W = G^-1``.
+
+Gain batch ``b`` holds clusters ``16 b`` to ``16 b + 15``, which are slots ``4 b`` to ``4 b + 3`` of every
+lane. After its sixteen innovations ``(v, u)`` (innovation and prediction of the called hypothesis), in
+cluster order, the filter forms::
+
+    C = sum v u^T,   n = sum |u|^2,   R = C / n,   G <- G + (G R) >> GAIN_STEP
+
+with ``n`` held at least ``2^16`` and normalised before its reciprocal. It then inverts ``G`` by the same
+method as ``S`` (the determinant is clamped to ``[2^20, 2^35 - 1]``). A batch takes 96 products to
+accumulate (6 per innovation), 14 to update and 8 to invert. The filter has its own small multiplier set.
+
+At run start ``G`` is loaded from the GAIN registers and ``W0 = G^-1`` is sent to every lane with slot 0.
+The gains of batch ``b`` are sent with slot ``4 (b + D)``, so clusters ``0`` to ``16 D - 1`` use ``W0`` and
+cluster ``16 (b + D) + k`` uses the gains of batch ``b``. A lane holds one active and one pending set, and
+the pending set becomes active when the slot it names enters the datapath. Several sets can be complete
+before the first of them is due, for example after a memory stall, so the filter queues them (at most
+``D``) and hands each to the lanes only when their pending place is free. The dealer does not deal slot
+``4 (b + D)`` until all four lanes have taken set ``b``. Calls therefore never depend on memory timing.
+
+If N is not a multiple of 16, the last batch holds ``k < 16`` innovations and is folded into ``G`` in the
+same way with those ``k``. No cluster uses the result, but it is the run's final ``G``, which is written
+back to the GAIN registers when the run is done. A run of zero clusters finishes at once and leaves ``G``
+unchanged.
+
+Recurrence and the delay D
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sixteen innovations arrive every 32 cycles (4 slots of 8 cycles), so the filter's update, inversion
+included, must recur within 32 cycles, or 28 if a lane takes 7 cycles a cluster. The filter must also
+deliver each set to all four lanes within 40 cycles of the batch's last innovation leaving its lane. Both
+are checked by assertions in the RTL.
+
+``D`` (``GAIN_DELAY_BATCHES`` in the package) follows from these figures. In steady state the intensity
+beat of slot ``s`` is accepted by the lanes every 8 cycles. Let ``L`` be the lane latency, from that
+acceptance to the innovation leaving the lane. The last innovation of batch ``b`` (slot ``4 b + 3``) leaves
+``L`` cycles after its acceptance, and set ``b`` reaches the lanes at most 40 cycles later. The top then needs
+4 cycles before the intensities of the next slot can reach a lane port: one to register the lanes' takes back
+to the filter, one for the filter's deal limit, and two from the dealer to the lane port. Slot ``4 (b + D)``
+is due ``8 (4 D - 3)`` cycles after slot ``4 b + 3``, so no stall occurs when::
+
+    32 D - 24 >= L + 40 + 4,   that is   D = ceil((L + 68) / 32)
+
+============================== ===============================
+Figure                         Value
+============================== ===============================
+lane latency ``L``             to be measured on the lane RTL
+delivery bound                 40 cycles
+return to the dealer           4 cycles
+``D`` in the package           6 (no stall for L up to 124)
+============================== ===============================
+
+A smaller ``D`` lets new gains act sooner, and a larger one only delays them. The reference model reads ``D``
+from the package, and the bench cases are written again when it changes.
+
+Run control
+-----------
+
+Run control in ``clk`` owns the engine. Its state is IDLE, RUN or BIST. A run start and a BIST start that
+arrive in the same cycle go to the run, and the BIST start is refused. A run start during BIST sets
+STATUS.start_refused, as does a run start during a run. A BIST start is granted only when no run is active
+and the AXI interface is idle, else the BIST refused bit is set.
+
+A run ends in one of three ways.
+
+* Done. After the last write response the final ``G`` goes to the GAIN registers, STATUS.done is set and busy
+  falls.
+* Abort. CONTROL.abort, or any read or write response other than OKAY, stops the run. No new AR or AW is
+  issued. The lanes, the drain and the collector keep running until every write burst already issued has
+  sent WLAST, and every owed R and B is taken. Then the lanes are cleared, STATUS.aborted (and
+  STATUS.axi_error for an error response) is set and busy falls. The GAIN registers keep the values the run
+  started with.
+* A reset of ``clk`` (see `Resets`_).
+
+An abort and the run's completion are decided in one ``clk`` cycle, so a run reports either done or
+aborted, never both. After an abort every record and call in memory holds either its old or its new value,
+byte by byte, except the clusters whose inputs came in a beat with an error response.
+
+The engine never overlaps runs, so a record is never read while its own write-back is outstanding.
+
+Clocks and resets
+-----------------
+
+=========== =========== =============== ====================================================
+Clock       Port        Period          Relation
+=========== =========== =============== ====================================================
+main        ``clk``     909 ps          memory controller's clock, AXI and all datapaths
+fabric      ``hclk``    2.5 ns          AHB-Lite and interrupt, asynchronous to ``clk``
+test        ``tck``     20 ns           TAP, asynchronous to both
+=========== =========== =============== ====================================================
+
+=========== ========== ========== ========== ================================================
+Mode        ``clk``    ``hclk``   ``tck``    Held by case analysis
+=========== ========== ========== ========== ================================================
+func        909 ps     2.5 ns     20 ns      scan_mode 0, scan_en 0, BIST select off
+shift       5 ns       5 ns       20 ns      scan_mode 1, scan_en 1
+capture     5 ns       5 ns       20 ns      scan_mode 1 (scan_en is timed)
+mbist       909 ps     2.5 ns     20 ns      scan_mode 0, scan_en 0, BIST select on
+=========== ========== ========== ========== ================================================
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Setup is timed at SS (0.63 V, 100 C) and
+hold at SS and FF, all with 5% OCV. The SRAM views are typical only, so their delays carry 10% instead. In
+the scan modes the tester drives ``clk`` and ``hclk`` at 200 MHz from the same edge, but their trees are not
+balanced to each other, so they stay separate clocks with lockup latches between them.
+
+Crossings
+~~~~~~~~~
+
+``clk`` and ``hclk`` meet only in the register crossing, and ``clk`` and ``tck`` only in the BIST start and
+result. Every crossing is a four-phase request and acknowledge with two-flop synchronisers both ways. The
+payload registers have no reset and change only while the source is idle, so a transfer arrives whole or not
+at all. A third level, the destination's up flag, returns to the source, which drops a request that a
+destination in reset would never acknowledge. Status crosses back as whole snapshots. Commands from
+``hclk`` (run start, abort, table read and table write) cross one at a time, in the order they were
+written.
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset: ``rst_n`` for ``clk``, ``hresetn`` for ``hclk`` and ``trst_n``
+for ``tck``. ``rst_n`` and ``hresetn`` are asserted asynchronously and released through a two-stage
+synchroniser, and the registers of those domains use a synchronous reset from it, because ASAP7's scan flop
+has no asynchronous reset. In ``scan_mode`` the synchroniser output is replaced by the reset pin so that the
+tester controls it. The TAP is the exception: IEEE 1149.1 asks ``trst_n`` to reset it with ``tck`` stopped,
+so its registers and the ``tck`` side of its crossing are cleared directly by ``trst_n``, and they are not
+scanned.
+
+``rst_n`` is also the ARESETn of the AXI interface, shared with the slave, so a reset of ``clk`` abandons
+every outstanding AXI transaction at both ends, as AXI4 defines. No port accepts a transfer while the logic
+behind it is in reset.
+
+A reset of one domain alone clears that domain and its side of every handshake. The other side sees the
+crossing return to idle and reports the outcome.
+
+=========== ======================================================================================
+Reset alone What happens
+=========== ======================================================================================
+``rst_n``   The run or BIST in progress stops at once and the lanes, the AXI master, the gain filter
+            and the BIST controllers are cleared. Memory holds each record and call byte either old
+            or new. The ``hclk`` side sees the link fall, clears busy and bist_active and sets
+            STATUS.clk_reset_seen. Done and aborted are not set and the GAIN registers keep their
+            values. A table read in flight ends with an ERROR response, and a table write in flight
+            lands whole or not at all. The BIST result reads neither done nor active.
+``hresetn`` The register file returns to its reset values and irq falls. A run in progress goes on to
+            its end and writes correct results. Events and final gains that it sends while the
+            ``hclk`` side is down are lost, and those sent after it is up again are reported normally.
+``trst_n``  The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST in progress goes on and its
+            result stays readable. A BIST start still crossing is either served or dropped.
+=========== ======================================================================================
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A reset must last until every register of its domain has been cleared and until the other side of every
+crossing has seen its up flag fall, because only then does that side drop its half of a handshake. A
+two-flop synchroniser sees a level that has been stable for three of its own clock periods.
+
+=========== ================== =========================================================================
+Reset       Minimum            Reason
+=========== ================== =========================================================================
+``rst_n``   72 ``clk`` cycles  The ``tck`` side of the BIST crossing needs 3 ``tck`` periods (60 ns) to
+                               see the ``clk`` side go down, and the up flag falls one ``clk`` cycle after
+                               the pin. 62 ns is 68 cycles, rounded up for margin. The ``hclk`` side needs
+                               only 7.5 ns. If ``tck`` is stopped, nothing is crossing, and the ``tck`` side
+                               sees the ``clk`` side up again when ``tck`` starts.
+``hresetn`` 4 ``hclk`` cycles  The ``clk`` side needs 3 ``clk`` periods (2.7 ns) to see the ``hclk`` side
+                               go down, after one ``hclk`` edge that clears the up flag. 4 cycles give
+                               10 ns.
+``trst_n``  20 ns              The TAP and the ``tck`` side of its crossing clear asynchronously, with or
+                               without ``tck``, and the ``clk`` side sees the request fall within 2.7 ns. One
+                               ``tck`` period keeps test sequences simple.
+=========== ================== =========================================================================
+
+The first access after a reset is specified in the interface description.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan uses 32 chains. Each lane holds 8 segments and the top holds 32, so chain ``k`` runs from
+``scan_in[k]`` through lane ``k / 8`` segment ``k mod 8``, a lockup latch, then top segment ``k``, to
+``scan_out[k]``. Each chain ends on a rising-edge top flop near the west edge, which leaves the output its
+full half of the 5 ns shift cycle. A latch at the end would launch half a cycle late and miss the 2.5 ns
+budget. Lane segments are balanced to one flop and top segments likewise, which keeps every chain within 2%
+of the others. Every segment is stitched in placement order after global placement. A lockup latch
+(``DLLx1``) ends every lane segment and stands at every ``clk`` to ``hclk`` hop in the top. The TAP, the
+reset synchronisers and the synchroniser stages are not scanned.
+
+The scan ports and the reset are not registered at the lane boundary, so that ``scan_en`` reaches every flop
+in the same cycle and the case analysis of each mode holds inside the lane. ``scan_en`` is buffered through
+and timed in capture. ``scan_out`` is ``scan_in & scan_mode`` in the RTL, so it is constant outside test, and
+the scan insertion reconnects the chain tails into those gates.
+
+Memory BIST
+~~~~~~~~~~~
+
+Every SRAM sits behind a wrapper that holds its collar: a 2:1 mux on address, data, write enable and chip
+enable, and a registered comparator on the read data. BIST runs March C- on all 20 SRAMs in parallel at
+1.10 GHz, with all-zero and all-one words::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+That is 10 operations a word, 2,560 cycles for a 256-word macro and about 2,600 with the start and the
+collection of results. A macro's fail bit is set by its first mismatch, which also records the address. BIST
+leaves every SRAM at zero, so the cycle table must be written again after it.
+
+The TAP starts and reads BIST with this sequence:
+
+#. Reset the TAP (five TCK cycles with TMS high, or ``trst_n``).
+#. Shift BIST_START (0x8) into the instruction register.
+#. Shift a 1 through the 1-bit data register. Update-DR requests the start.
+#. Wait at least 2,600 ``clk`` cycles (about 120 ``tck`` cycles) in Run-Test/Idle.
+#. Shift BIST_RESULT (0x9) into the instruction register.
+#. Shift the 184-bit result out. Capture-DR loads it. The test has passed if done is 1, refused is 0
+   and pass is 1. Otherwise the fail bits and addresses locate the faults.
+
+The whole sequence takes about 340 ``tck`` cycles, about 7,500 ``clk`` cycles, well within the 50,000
+allowed. A start that is refused (a run active) sets the refused bit, and the sequence is repeated after the
+run.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+At 8 multipliers a lane takes 8 cycles a cluster, four lanes take one cluster every 2 cycles, and at 1.10 GHz
+that is 550 million clusters a second. The workload run of the testbench measures it as clusters per 1,000
+cycles over whole lane batch periods in steady state, from the first cluster of the second batch to the first
+cluster of the last. A design with no bubble gives exactly 500. Counting from the first batch boundary would
+include a period in which nothing is written back, which is why the window starts one batch in.
+
+Lane area
+~~~~~~~~~
+
+A lane's cells take about 3,800 um2 after repair (estimate) and its four SRAMs 4 x 16.72 x 84 = 5,618 um2.
+At 56% utilisation that needs 16,820 um2. The floorplan gives each lane 171 x 96.5 um = 16,500 um2, which
+puts the estimate at 57.1%, within the planned point or two above 56%. Utilisation counts cells, taps and
+macros over the core, without fill and decap, and is measured on the final routed database. The top's
+region is sized by its SRAMs, pins and routing rather than by that rule. With 2,900 um2 of cells and
+4,575 um2 of SRAM in about 16,200 um2 it is near 46%, and that figure is reported.
+
+SRAM paths
+~~~~~~~~~~
+
+The macro's 218 ps access comes from a typical-only view, so it is derated by 10% to 240 ps, and the read
+data is registered before any logic.
+
+================================ ==========
+Read path, ``clk`` 909 ps        ps
+================================ ==========
+access, 218 ps + 10%             240
+wire to the read register        20
+register setup                   30
+clock skew, macro to register    30
+setup uncertainty (3%)           27
+total                            347
+slack                            562
+================================ ==========
+
+================================ ==========
+Write and address path           ps
+================================ ==========
+launch register clock to output  50
+collar 2:1 mux                   25
+wire to the macro pin            40
+macro setup                      50
+clock skew                       30
+setup uncertainty                27
+total                            222
+slack                            687
+================================ ==========
+
+The macro also asks 50 ps of hold on every input at every corner. A register next to the collar gives about
+25 ps at FF, so each input gets about 35 ps of hold buffering, which the repair step adds. BIST paths pass
+through the same collar mux, so the mbist mode times the same paths from the March engines.
+
+Multiplier
+~~~~~~~~~~
+
+An 18x18 signed multiplier takes 2 to 3 stages at 909 ps in ASAP7 at SS. We use three: radix-4 Booth
+encoding with the first compressor level, the remaining compressor levels, and the 36-bit carry-propagate
+add with rounding and saturation. Each stage has 909 ps less 27 ps of uncertainty, 45 ps of OCV, 50 ps of
+clock to output and 30 ps of setup, about 750 ps, against an estimated 160, 210 and 280 ps. The margin is
+spent on the operand network, whose multiplexers select each product's operands from the schedule and carry
+them across the lane's logic region. These are estimates until the first timing run.
+
+Lane ports
+~~~~~~~~~~
+
+Every functional lane port is registered on both sides of the boundary, so each side gets 45% of the
+period, 409 ps, from the mean clock arrival. A boundary path is a flop, some tens of microns of wire and a
+flop, about 150 ps, so the split leaves room for the channel. Scan inputs come unregistered from the engine's
+pins, so 60% of the 5 ns shift period is spent outside the lane, and ``scan_out`` leaves from a lockup latch
+with 40% left.
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times the higher of two loads, the sustained workload and all 20 SRAMs
+under BIST. Static drop is linear in the load, so the limit is 3% / 1.25 = 2.4% at the load itself. Drops
+of the levels add, so we share it out as 2.0% for the engine (bumps to lane pins and top cells) and 0.4%
+inside a lane. A lane's straps are fed from above over its whole area, so its own drop is small (about 0.2%
+by estimate) and 0.4% leaves a factor of two. The engine's share is the larger because the current of all
+four lanes passes through its straps.
+
+The load is estimated at 170 mW, 2.1 W/mm2 over the 0.082 mm2 die: 97 mW of SRAM (19 x 5 mW + 2 mW) and the
+rest mostly clock and datapath. At 0.7 V that is 243 mA. Bumps sit in a VDD and VSS checkerboard at 50 um
+pitch, one per rail per 5,000 um2, so about 16 per rail and 15 mA per bump. The M8 and M9 straps are sized
+by hand for that current. With these SRAM figures the workload is the higher load, and the BIST load is
+measured once to confirm it.
+
+Floorplan
+---------
+
+The engine is a 2:1 rectangle of 405 x 203 um. The top's own region is a vertical spine 58 um wide down the
+middle. The four lanes stand two on each side of it, with their pins on the edge that faces the spine.
+
+=========== ============ ============= ================ ===========================
+Instance    Position     Orientation   Pin edge         Origin (um)
+=========== ============ ============= ================ ===========================
+u_lane0     south-west   R0            east             (5, 0)
+u_lane1     north-west   R0            east             (5, 106.5)
+u_lane2     south-east   MY            west             (234, 0)
+u_lane3     north-east   MY            west             (234, 106.5)
+=========== ============ ============= ================ ===========================
+
+The width is 5 + 171 + 58 + 171 = 405 um and the height 96.5 + 10 + 96.5 = 203 um, so a channel of 10 um
+separates the two lanes on each side. The west lanes stand 5 um in from the west edge, so the AHB-Lite, TAP,
+scan and interrupt pins spread along the whole west edge on M4 and M6 and reach the spine through that strip
+and the west channel. The AXI pins, ``clk`` and ``rst_n`` sit on the south edge of the spine.
+
+In the spine, the three staging SRAMs and the table stand back to back in two columns down its centre, with
+their pins facing outward to logic strips of about 12 um along each side. Those strips hold the collars and
+the port registers of the lanes beside them. The AXI interface sits at the spine's south end, below the SRAMs,
+and the gain filter, register file, TAP and BIST sequencer in the band level with the channels.
+
+Inside a lane, the four SRAMs stand along the edge away from the spine in two facing pairs, with each pair's
+collars and read registers between its two macros. The macro pins are on one long side, so one macro of each
+pair is mirrored. The logic fills the rest of the lane toward its pin edge, with the multipliers and their
+operand network in the middle and the port registers along the pin edge.
+
+Partitions route signals up to M6. The top routes signals up to M7 and uses M8 and M9 for power only. The
+top's grid runs M7, M8 and M9 straps over the whole die and joins each lane's M6 straps, with supply from the
+bumps given to sign-off as source points on the M9 straps under each bump.
