@@ -1,0 +1,120 @@
+{
+  "top": "bce_engine",
+  "files": [
+    "rtl/bce_pkg.sv",
+    "rtl/bce_ahb_regs.sv",
+    "rtl/bce_axi_read.sv",
+    "rtl/bce_axi_write.sv",
+    "rtl/bce_clock_gate.sv",
+    "rtl/bce_collector.sv",
+    "rtl/bce_cycle_table.sv",
+    "rtl/bce_dealer.sv",
+    "rtl/bce_engine.sv",
+    "rtl/bce_gain_filter.sv",
+    "rtl/bce_gain_update.sv",
+    "rtl/bce_handshake.sv",
+    "rtl/bce_lane.sv",
+    "rtl/bce_lane_banks.sv",
+    "rtl/bce_lane_control.sv",
+    "rtl/bce_lane_datapath.sv",
+    "rtl/bce_lane_dp_call.sv",
+    "rtl/bce_lane_dp_reciprocal.sv",
+    "rtl/bce_lane_dp_unit.sv",
+    "rtl/bce_lane_drain.sv",
+    "rtl/bce_lane_fetch.sv",
+    "rtl/bce_march.sv",
+    "rtl/bce_mbist_top.sv",
+    "rtl/bce_multiplier.sv",
+    "rtl/bce_reciprocal_seed.sv",
+    "rtl/bce_reg_crossing.sv",
+    "rtl/bce_reset_sync.sv",
+    "rtl/bce_run_control.sv",
+    "rtl/bce_sram_128x64.sv",
+    "rtl/bce_sram_256x128.sv",
+    "rtl/bce_staging.sv",
+    "rtl/bce_sync2.sv",
+    "rtl/bce_tap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "bce_engine_tb",
+    "files": [
+      "tb/bce_axi_memory.sv",
+      "tb/bce_ahb_master.sv",
+      "tb/bce_tap_driver.sv",
+      "tb/bce_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=axi_errors",
+      "+test=abort",
+      "+test=gains +seed=1",
+      "+test=gains +seed=2",
+      "+test=mode_changes",
+      "+test=tap_bist"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/bce_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "bce_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/engine/config.mk",
+    "sdc": [
+      "constraints/engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_clusters_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

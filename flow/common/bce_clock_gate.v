@@ -1,0 +1,16 @@
+// bce_clock_gate as the kit's integrated clock gate, read in place of its RTL
+module bce_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,93 @@
+# Engine top level (bce_engine) in OpenROAD-flow-scripts, with the lane as a hardened block
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/engine
+COMMON_DIR := $(PROJECT_ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = bce_engine
+export DESIGN_NICKNAME = engine
+
+# Sources
+# The lane comes as its Liberty view. Its RTL is left out, since slang would hand its parameters to the black box.
+export ENGINE_RTL ?= $(filter-out %/bce_lane.sv,$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES = $(ENGINE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/engine_func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+
+# Lane views and SRAMs
+LANE_VIEWS ?= $(WORK_HOME)/../lane/results/asap7/lane/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+	$(LANE_VIEWS)/bce_lane.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(LANE_VIEWS)/bce_lane_slow.lib
+
+# Corners
+# The SRAMs have one typical view for both corners, the lane a view of each
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/bce_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(LANE_VIEWS)/bce_lane_fast.lib
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The RTL's clock gate is read as a black box and then defined as the kit's ICG
+export SYNTH_SLANG_ARGS = --blackboxed-module bce_clock_gate
+export SYNTH_CANONICALIZE_TCL = $(COMMON_DIR)/synth_clock_gate.tcl
+export CLOCK_GATE_MAP = $(COMMON_DIR)/bce_clock_gate.v
+
+# Floorplan
+# 7500 sites by 752 rows, a 2:1 rectangle that holds two lanes and a 4.9 um channel on each side of the spine. The
+# lanes reach the south and north edges, so the core is the whole die, and rows.tcl keeps the spine's rows a row
+# short of both edges.
+export DIE_AREA = 0 0 405.0 203.04
+export CORE_AREA = 0 0 405.0 203.04
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.0 0.27
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.27
+export PRE_TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/set_rc.tcl
+
+# Pins
+# AXI, clk and rst_n on the south edge of the spine on M5 and M7; AHB-Lite, TAP, scan and irq on the west edge on
+# M4 and M6
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# Routing
+# M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Scan
+# Flops become scan flops after the floorplan, and the chains are stitched in placement order after the first
+# global placement
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# The top evens its chains out against the lane's segments
+export SCAN_PARTITION_CHAINS = $(LANE_VIEWS)/scan_chains.txt
+
+# Placement and repair
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export PLACE_DENSITY = 0.55
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)

@@ -1,0 +1,36 @@
+# Engine power grid
+# Rails and M5 and M6 straps in the spine, and M7, M8 and M9 straps over the whole die. The M7 straps land on the
+# lanes' M6 straps, and M9 is fed from the bumps.
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name engine -pins M9
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M5}
+add_pdn_connect -grid engine -layers {M5 M6}
+
+# pdngen's default via arrays break the deck's cut spacing above M6
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid engine -layers {M7 M8}
+add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
+
+# Lanes
+define_pdn_grid -name lanes -macro -cells bce_lane -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# SRAMs
+# Their VDD and VSS pins run across them on M4, and the M5 straps pass over them
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram7_128x64} -orient {R0 MY} -halo {1.0 0.27 1.0 0.27}
+add_pdn_connect -grid srams -layers {M4 M5}

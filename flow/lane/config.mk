@@ -1,0 +1,81 @@
+# Lane partition (bce_lane) in OpenROAD-flow-scripts
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LEVEL_DIR := $(PROJECT_ROOT)/flow/lane
+COMMON_DIR := $(PROJECT_ROOT)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = bce_lane
+export DESIGN_NICKNAME = lane
+
+# Sources
+export LANE_RTL ?= $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+export VERILOG_FILES = $(LANE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lane_func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_ROOT)/constraints
+
+# SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Corners
+# Synthesis maps at the slow corner, and repair sees slow and fast. The SRAM has one typical view for both.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 909
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+# The RTL's clock gate is read as a black box and then defined as the kit's ICG
+export SYNTH_SLANG_ARGS = --blackboxed-module bce_clock_gate
+export SYNTH_CANONICALIZE_TCL = $(COMMON_DIR)/synth_clock_gate.tcl
+export CLOCK_GATE_MAP = $(COMMON_DIR)/bce_clock_gate.v
+
+# Floorplan
+# 3150 sites by 365 rows. The SRAMs are 84 um tall and land a track above the core's edge, which leaves rows of 14 um
+# above them for taps. The core stops one row short of the south and north edges, so that the outer rails keep
+# their vias.
+export DIE_AREA = 0 0 170.1 99.09
+export CORE_AREA = 0 0.27 170.1 98.82
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 1.0 0.27
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.27
+export TAPCELL_TCL = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+
+# Pins on the east edge, which faces the spine
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Scan
+# Flops become scan flops after the floorplan, and the chains are stitched in placement order after the first
+# global placement
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Placement and repair
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# Port budgets follow the built tree, so the SDC is read again before repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export FLOW_SDC = $(SDC_FILE)

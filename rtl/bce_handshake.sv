@@ -1,0 +1,147 @@
+// Four-phase request and acknowledge crossing with a held payload.
+// The source loads its payload register and raises request; the destination copies the payload when it sees
+// request, pulses destination_valid and raises acknowledge, and both sides then return to idle. The payload has
+// no reset and is loaded only while the source is idle, sees acknowledge low and sees the destination up, so a
+// reset of either side alone delivers a transfer whole or not at all. The destination's up flag returns to the
+// source, which drops a request that a destination in reset would never acknowledge.
+module bce_handshake #(
+  parameter int WIDTH = 1,
+  parameter bit SOURCE_CLEAR = 1'b0,
+  parameter bit DESTINATION_CLEAR = 1'b0
+) (
+  input  logic source_clk,
+  input  logic source_rst_n,
+  input  logic source_valid,
+  input  logic [WIDTH-1:0] source_data,
+  output logic source_ready,
+  output logic source_link_up,
+  output logic source_link_lost,
+
+  input  logic destination_clk,
+  input  logic destination_rst_n,
+  input  logic destination_ready,
+  output logic destination_valid,
+  output logic [WIDTH-1:0] destination_data
+);
+
+  logic request;
+  logic request_next;
+  logic link_previous;
+  logic [WIDTH-1:0] payload;
+  logic acknowledge_seen;
+  logic up_seen;
+  logic load;
+
+  logic acknowledge;
+  logic acknowledge_next;
+  logic destination_up;
+  logic request_seen;
+  logic capture;
+
+  // Source side
+  bce_sync2 #(.WIDTH(1)) u_acknowledge_sync (
+    .clk(source_clk),
+    .d(acknowledge),
+    .q(acknowledge_seen)
+  );
+
+  bce_sync2 #(.WIDTH(1)) u_up_sync (
+    .clk(source_clk),
+    .d(destination_up),
+    .q(up_seen)
+  );
+
+  assign source_ready = !request && !acknowledge_seen && up_seen;
+  assign load = source_valid && source_ready;
+  assign source_link_up = up_seen;
+  assign source_link_lost = link_previous && !up_seen;
+
+  always_comb begin
+    request_next = request;
+    if (load) begin
+      request_next = 1'b1;
+    end else if (acknowledge_seen || !up_seen) begin
+      request_next = 1'b0;
+    end
+  end
+
+  if (SOURCE_CLEAR) begin : source_async
+    always_ff @(posedge source_clk or negedge source_rst_n) begin
+      if (!source_rst_n) begin
+        request <= 1'b0;
+        link_previous <= 1'b0;
+      end else begin
+        request <= request_next;
+        link_previous <= up_seen;
+      end
+    end
+  end else begin : source_sync
+    always_ff @(posedge source_clk) begin
+      if (!source_rst_n) begin
+        request <= 1'b0;
+        link_previous <= 1'b0;
+      end else begin
+        request <= request_next;
+        link_previous <= up_seen;
+      end
+    end
+  end
+
+  always_ff @(posedge source_clk) begin
+    if (load) begin
+      payload <= source_data;
+    end
+  end
+
+  // Destination side
+  bce_sync2 #(.WIDTH(1)) u_request_sync (
+    .clk(destination_clk),
+    .d(request),
+    .q(request_seen)
+  );
+
+  assign capture = request_seen && !acknowledge && destination_ready;
+
+  always_comb begin
+    acknowledge_next = acknowledge;
+    if (capture) begin
+      acknowledge_next = 1'b1;
+    end else if (!request_seen) begin
+      acknowledge_next = 1'b0;
+    end
+  end
+
+  if (DESTINATION_CLEAR) begin : destination_async
+    always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+      if (!destination_rst_n) begin
+        acknowledge <= 1'b0;
+        destination_up <= 1'b0;
+        destination_valid <= 1'b0;
+      end else begin
+        acknowledge <= acknowledge_next;
+        destination_up <= 1'b1;
+        destination_valid <= capture;
+      end
+    end
+  end else begin : destination_sync
+    always_ff @(posedge destination_clk) begin
+      if (!destination_rst_n) begin
+        acknowledge <= 1'b0;
+        destination_up <= 1'b0;
+        destination_valid <= 1'b0;
+      end else begin
+        acknowledge <= acknowledge_next;
+        destination_up <= 1'b1;
+        destination_valid <= capture;
+      end
+    end
+  end
+
+  // The payload settles one destination period before capture at the latest; the constraints bound that path
+  always_ff @(posedge destination_clk) begin
+    if (capture) begin
+      destination_data <= payload;
+    end
+  end
+
+endmodule

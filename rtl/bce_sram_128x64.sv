@@ -1,0 +1,55 @@
+// Wrapper of the 128x64 SRAM macro with its BIST collar
+module bce_sram_128x64 (
+  input  logic clk,
+  input  logic ce,
+  input  logic we,
+  input  logic [6:0] addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata,
+  input  logic bist_select,
+  input  logic bist_ce,
+  input  logic bist_we,
+  input  logic [6:0] bist_addr,
+  input  logic [63:0] bist_wdata,
+  input  logic bist_compare,
+  input  logic [63:0] bist_expect,
+  output logic bist_mismatch
+);
+
+  logic macro_ce;
+  logic macro_we;
+  logic [6:0] macro_addr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_rdata;
+  logic compare_pending;
+  logic [63:0] expect_pending;
+
+  // Collar
+  assign macro_ce = bist_select ? bist_ce : ce;
+  assign macro_we = bist_select ? bist_we : we;
+  assign macro_addr = bist_select ? bist_addr : addr;
+  assign macro_wdata = bist_select ? bist_wdata : wdata;
+
+  fakeram7_128x64 u_macro (
+    .rd_out(macro_rdata),
+    .addr_in(macro_addr),
+    .we_in(macro_we),
+    .wd_in(macro_wdata),
+    .clk(clk),
+    .ce_in(macro_ce)
+  );
+
+  // The macro output is registered before any logic, because its access time comes from a typical-only
+  // view and is derated. The register loads every cycle, so a read is seen exactly two cycles after its ce.
+  always_ff @(posedge clk) begin
+    rdata <= macro_rdata;
+  end
+
+  // Comparator
+  always_ff @(posedge clk) begin
+    compare_pending <= bist_select & bist_compare;
+    expect_pending <= bist_expect;
+    bist_mismatch <= compare_pending & (macro_rdata != expect_pending);
+  end
+
+endmodule

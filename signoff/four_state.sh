@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# Four-state simulation of the engine's RTL in Icarus
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+work=${FOUR_STATE_WORK:-$root/build/four_state}
+export TMPDIR=/tmp
+mkdir -p "$work"
+
+# Elaboration
+# Icarus cannot read every construct of the RTL, so Yosys elaborates it with the synthesis front end and writes
+# it out as plain Verilog, without assertions and without mapping to cells. Multiplexers on an unknown select
+# then give unknown, which is stricter than the RTL's if and case.
+platform=$FLOW_HOME/platforms/asap7/lib/NLDM
+cat > "$work/elaborate.ys" <<SCRIPT
+read_liberty -lib $platform/fakeram_256x128.lib
+read_liberty -lib $platform/fakeram7_128x64.lib
+read_slang $(ls "$root"/rtl/*.sv | tr '\n' ' ') --top bce_engine --compat=vcs --ignore-assertions
+hierarchy -top bce_engine
+proc
+bmuxmap
+demuxmap
+bwmuxmap
+opt_clean
+write_verilog -noattr $work/bce_engine_rtl.v
+SCRIPT
+yosys -q -l "$work/elaborate.log" "$work/elaborate.ys" > /dev/null || {
+  grep -i error "$work/elaborate.log"
+  echo "four_state: elaboration failed"
+  exit 1
+}
+
+iverilog -g2012 -s four_state_bench -o "$work/four_state.vvp" "$work/bce_engine_rtl.v" \
+  "$root/tb/models/fakeram_256x128.sv" "$root/tb/models/fakeram7_128x64.sv" \
+  "$root/signoff/four_state/four_state_bench.sv" 2> "$work/compile.log" || {
+  cat "$work/compile.log"
+  echo "four_state: compilation failed"
+  exit 1
+}
+
+run() {
+  vvp -n "$work/four_state.vvp" "$@" | tee "$work/run$*.log"
+  grep -q "^FOUR STATE PASS" "$work/run$*.log"
+}
+
+case "${1:-check}" in
+  check)
+    run
+    ;;
+  self-test)
+    # Without a reset every register stays unknown, so the check must fail
+    if run +no_reset; then
+      echo "four_state self-test: a run without reset passed"
+      exit 1
+    fi
+    echo "four_state self-test: the run without reset failed, as it must"
+    ;;
+  *)
+    echo "usage: four_state.sh [check | self-test]"
+    exit 1
+    ;;
+esac

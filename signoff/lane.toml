@@ -1,0 +1,54 @@
+# Lane partition
+include = "signoff/lane.limits.toml"
+design = "designs/lane.json"
+
+[files]
+synth = "build/flow/lane/results/asap7/lane/base/1_2_yosys.v"
+odb = "build/flow/lane/results/asap7/lane/base/6_final.odb"
+gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lane_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lane_capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/lane_mbist.sdc"]
+
+# Port budgets of the partition, derived in the specification (Lane port budgets)
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.409]
+output_ns = [0.0, 0.409]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+# Record banks
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# Scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after synthesis"

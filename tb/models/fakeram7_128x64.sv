@@ -1,0 +1,75 @@
+// Behavioural model of the fakeram7_128x64 macro, with an optional stuck bit
+module fakeram7_128x64 (
+  output logic [63:0] rd_out,
+  input  logic [6:0] addr_in,
+  input  logic we_in,
+  input  logic [63:0] wd_in,
+  input  logic clk,
+  input  logic ce_in
+);
+
+  logic [63:0] memory [128];
+  bit stuck_enable;
+  int stuck_address;
+  int stuck_bit;
+  bit stuck_value;
+  string setting;
+  string character;
+  string own_path;
+  string path;
+  string tail;
+  string number;
+  int colon [3];
+  int found;
+
+  // +stuck=<path>:<address>:<bit>:<value>, path as %m prints it, or a tail of it starting after a dot.
+  // The block declares nothing, so that %m names the instance alone; plain strings keep Icarus able to run it.
+  initial begin
+    stuck_enable = 0;
+    if ($value$plusargs("stuck=%s", setting)) begin
+      found = 0;
+      for (int position = setting.len() - 1; position >= 0; position--) begin
+        character = setting.substr(position, position);
+        if (found < 3 && character == ":") begin
+          colon[2 - found] = position;
+          found++;
+        end
+      end
+      own_path = $sformatf("%m");
+      if (found == 3 && colon[0] > 0) begin
+        path = setting.substr(0, colon[0] - 1);
+        tail = own_path;
+        if (own_path.len() > path.len()) begin
+          tail = own_path.substr(own_path.len() - path.len() - 1, own_path.len() - 1);
+          path = {".", path};
+        end
+        if (tail == path) begin
+          stuck_enable = 1;
+          number = setting.substr(colon[0] + 1, colon[1] - 1);
+          stuck_address = number.atoi();
+          number = setting.substr(colon[1] + 1, colon[2] - 1);
+          stuck_bit = number.atoi();
+          number = setting.substr(colon[2] + 1, setting.len() - 1);
+          stuck_value = number.atoi() != 0;
+          $display("%m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+        end
+      end
+    end
+  end
+
+  // Read before write; a write replaces the word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      logic [63:0] word;
+      word = memory[addr_in];
+      if (stuck_enable && int'(addr_in) == stuck_address) begin
+        word[stuck_bit] = stuck_value;
+      end
+      rd_out <= word;
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
