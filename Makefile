@@ -20,7 +20,7 @@ ci: model-check
 	signoff run signoff/engine.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/engine-ci
 	signoff run signoff/lane.toml --only lock,design --out $(SIGNOFF_OUT)/lane-ci
 	bash flow/ci_place.sh
-	$(MAKE) early floorplan-check
+	$(MAKE) floorplan-check early
 
 # Reference model and bench cases
 model-check:
@@ -48,19 +48,22 @@ bench:
 include flow/flow.mk
 
 # Constraints and taps before routing
-LANE_PLACED := $(BUILD)/flow/lane/results/asap7/lane/base/3_3_place_gp.odb
-ENGINE_SYNTH := $(BUILD)/flow/engine/results/asap7/engine/base/1_2_yosys.v
+LANE_RESULTS := $(BUILD)/flow/lane/results/asap7/lane/base
+ENGINE_RESULTS := $(BUILD)/flow/engine/results/asap7/engine/base
 
-early: lane-global-place
-	signoff run signoff/lane.toml --early $(LANE_PLACED)
-	if [ -f $(ENGINE_SYNTH) ]; then \
-	  signoff run signoff/engine.toml --early $(ENGINE_SYNTH); \
+early: lane-place engine-synth
+	signoff run signoff/lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/lane-early
+	signoff run signoff/engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/engine-early
+
+# Floorplan and scan targets of the placed lane, and the check's own bad input, which must fail
+floorplan-check: lane-place
+	LEVEL=lane openroad -exit -no_init signoff/check_floorplan.tcl
+	set -a; . tests/cases/floorplan_lane_layer_too_high.env; set +a; \
+	if LEVEL=lane openroad -exit -no_init signoff/check_floorplan.tcl; then \
+	  echo "floorplan-check: the bad input passed"; exit 1; \
 	else \
-	  echo "early: engine netlist $(ENGINE_SYNTH) missing"; exit 1; \
+	  echo "floorplan-check: the bad input failed, as it must"; \
 	fi
-
-floorplan-check: lane-global-place
-	openroad -exit -no_init signoff/check_floorplan.tcl
 
 signoff:
 	signoff run signoff/lane.toml

@@ -74,6 +74,7 @@ $(LANE_BUILD)/cts.done: $(LANE_BUILD)/place.done $(LANE_BUILD)/stamps/cts.hash
 $(LANE_BUILD)/abstract.done: $(LANE_BUILD)/cts.done
 	$(call flow_orfs,lane) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
 	$(call flow_orfs,lane) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
+	$(call flow_orfs,lane) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=typical
 	touch $@
 
 .PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-abstract

@@ -135,19 +135,23 @@ module bce_collector (
 
   for (genvar l = 0; l < LANES; l++) begin : g_call
     assign call_in[l] = beat_valid[l] && (beat_kind[l] == KIND_CALL) && !run_stop;
-
-    always_ff @(posedge clk) begin
-      if (run_go)
-        call_slot[l] <= '0;
-      else if (call_in[l])
-        call_slot[l] <= call_slot[l] + 18'd1;
-    end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++)
-      if (call_in[l])
-        call_buffer[call_slot[l][2]][8 * (4 * call_slot[l][1:0] + l) +: 8] <= beat_data[l][7:0];
+      if (run_go)
+        call_slot[l] <= '0;
+      else if (call_in[l])
+        call_slot[l] <= call_slot[l] + 18'd1;
+  end
+
+  // Each byte is written at a constant offset. Yosys turns a write at a variable offset into a select that
+  // starts outside its source, and Verilator reads that select in the Verilog Yosys writes as zero.
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++)
+      for (int s = 0; s < 8; s++)
+        if (call_in[l] && (call_slot[l][2:0] == 3'(s)))
+          call_buffer[s / 4][8 * (4 * (s % 4) + l) +: 8] <= beat_data[l][7:0];
   end
 
   // Several lanes may add to one buffer in the same cycle.
@@ -156,9 +160,10 @@ module bce_collector (
   always_comb begin
     added[0] = '0;
     added[1] = '0;
-    for (int l = 0; l < LANES; l++)
-      if (call_in[l])
-        added[call_slot[l][2]] = added[call_slot[l][2]] + 3'd1;
+    for (int l = 0; l < LANES; l++) begin
+      added[0] = added[0] + 3'(call_in[l] && !call_slot[l][2]);
+      added[1] = added[1] + 3'(call_in[l] && call_slot[l][2]);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -25,6 +25,14 @@ name = "mbist"
 sdc = ["constraints/lane_mbist.sdc"]
 
 # Port budgets of the partition, derived in the specification (Lane port budgets)
+# scan_out leaves a lockup latch that opens half a cycle late, so the top's first flop keeps 40% of the period
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
