@@ -121,9 +121,9 @@ AHB-Lite slave
 Transfers
 ~~~~~~~~~
 
-Every register is a 32-bit word. A transfer with HSIZE other than word, a write to ID or CLUSTERS_DONE, and
-a TABLE_DATA_HI access while the ``clk`` side is seen in reset get the two-cycle ERROR response and have no
-effect. Other addresses in the 4 KiB window read 0 and ignore writes, with an OKAY response.
+Every register is a 32-bit word. A transfer with HSIZE other than word, a write to a read-only register (ID
+or CLUSTERS_DONE), and a TABLE_DATA_HI access while the ``clk`` side is seen in reset get the two-cycle ERROR
+response and have no effect. Other addresses in the 4 KiB window read 0 and ignore writes, with an OKAY response.
 
 Most transfers complete with no wait state. These insert wait states:
 
@@ -274,6 +274,7 @@ Where requests meet
 Case                                             Outcome
 ================================================ ====================================================================
 run parameter or GAIN write while busy           ignored, OKAY response
+write to ID or CLUSTERS_DONE                     ERROR response, no effect
 run parameter write around CONTROL.start         bus order decides: a write before the start is used by the run, and
                                                  one after it is ignored while busy
 GAIN write in the cycle the final gains arrive   the final gains win

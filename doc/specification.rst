@@ -12,15 +12,15 @@ The work is done in four identical lane partitions under a top level. A lane fin
 cycles, so the engine finishes one every 2 cycles, 550 million clusters a second.
 
 =============== ========== ============= ================= ================== ===============================
-Level           Module     Sign-off name Instances         Own cells (est.)   SRAMs
+Level           Module     Sign-off name Instances         Own cells          SRAMs
 =============== ========== ============= ================= ================== ===============================
-top             bce_engine engine        1                 15,000             3 x 256x128, 1 x 128x64
-lane partition  bce_lane   lane          u_lane0 to 3      23,000             4 x 256x128
+top             bce_engine engine        1                 74,279             3 x 256x128, 1 x 128x64
+lane partition  bce_lane   lane          u_lane0 to 3      53,934             4 x 256x128
 =============== ========== ============= ================= ================== ===============================
 
-The lane is hardened once and placed four times, so the engine holds about 107,000 cells and 20 SRAMs, of
-which 38,000 cells are unique. Cell counts marked as estimates are replaced by measured ones after the first
-synthesis. The ports and registers are specified in the interface description. This document explains how
+The lane is hardened once and placed four times, so the engine holds about 290,000 cells and 20 SRAMs, of
+which 128,000 cells are unique. The cell counts are those of the first synthesis, after the estimates of
+15,000 and 23,000 (see `Cell counts`_). The ports and registers are specified in the interface description. This document explains how
 the engine works and why its numbers are what they are.
 
 A run
@@ -133,17 +133,17 @@ Multiplier schedule
 
 Every multiplication of a cluster goes through one shared set of ``MULTIPLIERS`` pipelined 18x18 signed
 multipliers, under a static modulo schedule of the 64 products. A lane therefore accepts one cluster every
-``ceil(64 / MULTIPLIERS)`` cycles and keeps several clusters in flight. The parameter defaults to 8 (8 cycles
-a cluster) and the top never overrides it.
+``ceil(64 / MULTIPLIERS)`` cycles and keeps several clusters in flight. The parameter is 8 (8 cycles a
+cluster), the top never overrides it, and the datapath asserts it.
 
 ============== ========================== =========================== ============================================
 MULTIPLIERS    Cycles per cluster (lane)  Engine, clusters / 1,000    Use
 ============== ========================== =========================== ============================================
 6              11                         364                         below the required rate
 7              10                         400                         below the required rate
-8              8                          500                         planned
+8              8                          500                         used
 9              8                          500                         one multiplier idle one slot in nine
-10             7                          571                         usable if the gain filter recurs in 28 cycles
+10             7                          571                         about 2,300 cells more a multiplier
 ============== ========================== =========================== ============================================
 
 The products per step are counted in the table below, which is also the order of the reference arithmetic.
@@ -166,10 +166,93 @@ state update                                      6
 total                                             64
 ================================================= ========
 
-.. note::
+The gain filter would meet the 28 cycles that 10 multipliers ask (it recurs in 27), but each multiplier
+adds about 2,300 cells to a lane that is already above its estimate (first synthesis), so ``MULTIPLIERS``
+stays 8.
 
-   The modulo schedule table (each of the 64 products against its issue cycle and multiplier) is fixed
-   with the lane datapath and goes here.
+The schedule below gives every product its multiplier and slot (the phase, cycle mod 8) and its issue cycle,
+counted from phase 0 of the beat in which the cluster leaves the entry register. Each (multiplier, slot)
+pair is used exactly once. A pair is two issues on one multiplier in consecutive slots: the second adds the
+first's 36-bit sum and the pair is rounded once. "neg" marks a negated product (Booth digits inverted), used
+for every product with ``i01``, which is kept as ``-i01``, and for ``r1``, whose operand ``t - 2^17`` is
+``t`` with bit 17 set, so no subtractor precedes the multiplier. The shifts ``e-12`` and ``e-15`` are the
+variable shifts of the exponent of ``S^-1``. A single product is in its unit's result register 4 cycles after
+issue, a pair 5 cycles after its first issue.
+
+============================== ===== ========== ==== ===== ==================== =====
+Product                        Level Multiplier Slot Cycle Operands             Shift
+============================== ===== ========== ==== ===== ==================== =====
+m20 = mul(p22, j0)             1     6          0    0     p22+q_pq, j0         17
+m21 = mul(p22, j1)             1     7          0    0     p22+q_pq, j1         17
+yc0 pair, 1st (w00*y0)         1     1          2    2     w00, y0              15
+yc0 pair, 2nd (w01*y1)         1     1          3    3     w01, y1 (acc)        15
+yc1 pair, 1st (w10*y0)         1     2          2    2     w10, y0              15
+yc1 pair, 2nd (w11*y1)         1     2          3    3     w11, y1 (acc)        15
+m00 = mul(p02, j0)             1     3          2    2     p02, j0              17
+m01 = mul(p02, j1)             1     4          2    2     p02, j1              17
+m10 = mul(p12, j0)             1     3          3    3     p12, j0              17
+m11 = mul(p12, j1)             1     4          3    3     p12, j1              17
+lead_part0 = mul(lead, j0)     1     5          3    19    lead, j0             17
+lead_part1 = mul(lead, j1)     1     4          7    23    lead, j1             17
+s00 = mul(j0, m20)             2     5          5    5     j0, m20              17
+s01 = mul(j0, m21)             2     6          5    5     j0, m21              17
+s11 = mul(j1, m21)             2     7          5    5     j1, m21              17
+det pair, 1st (-s01*s01)       3     0          2    10    s01, s01 (neg)       full
+det pair, 2nd (s00*s11)        3     0          3    11    s00, s11 (acc)       full
+t = mul(mant, r0)              4     5          0    16    mant, r0             17
+r1 = mul(r0, 2^17 - t)         5     5          4    20    r0, t - 2^17 (neg)   16
+i00 = mul(s11, r1)             6     0          0    24    s11, r1              17
+i11 = mul(s00, r1)             6     1          0    24    s00, r1              17
+-i01 = mul(s01, r1)            6     4          0    24    s01, r1              17
+w0 pair, 1st (i00*vc0)         7     0          4    28    i00, vc0             e-12
+w0 pair, 2nd (i01*vc1)         7     0          5    29    -i01, vc1 (neg, acc) e-12
+w1 pair, 1st (i01*vc0)         7     1          4    28    -i01, vc0 (neg)      e-12
+w1 pair, 2nd (i11*vc1)         7     1          5    29    i11, vc1 (acc)       e-12
+ai00 = mul(inphase, i00)       7     2          4    28    inphase, i00         e-12
+ai01 = mul(inphase, i01)       7     3          4    28    inphase, -i01 (neg)  e-12
+ai11 = mul(inphase, i11)       7     4          4    28    inphase, i11         e-12
+k00 pair, 1st (m00*i00)        7     2          5    29    m00, i00             e-15
+k00 pair, 2nd (m01*i01)        7     2          6    30    m01, -i01 (neg, acc) e-15
+k01 pair, 1st (m00*i01)        7     3          5    29    m00, -i01 (neg)      e-15
+k01 pair, 2nd (m01*i11)        7     3          6    30    m01, i11 (acc)       e-15
+k10 pair, 1st (m10*i00)        7     4          5    29    m10, i00             e-15
+k10 pair, 2nd (m11*i01)        7     4          6    30    m11, -i01 (neg, acc) e-15
+k11 pair, 1st (m10*i01)        7     0          6    30    m10, -i01 (neg)      e-15
+k11 pair, 2nd (m11*i11)        7     0          7    31    m11, i11 (acc)       e-15
+k20 pair, 1st (m20*i00)        7     1          6    30    m20, i00             e-15
+k20 pair, 2nd (m21*i01)        7     1          7    31    m21, -i01 (neg, acc) e-15
+k21 pair, 1st (m20*i01)        7     5          6    30    m20, -i01 (neg)      e-15
+k21 pair, 2nd (m21*i11)        7     5          7    31    m21, i11 (acc)       e-15
+aw0 = mul(inphase, w0)         8     0          1    33    inphase, w0          12
+aw1 = mul(inphase, w1)         8     1          1    33    inphase, w1          12
+q00 = mul(inphase, ai00)       8     2          1    33    inphase, ai00        12
+q01 = mul(inphase, ai01)       8     3          1    33    inphase, ai01        12
+q11 = mul(inphase, ai11)       8     4          1    33    inphase, ai11        12
+P00 pair, 1st (k00*m00)        8     6          3    35    k00, m00             15
+P00 pair, 2nd (k01*m01)        8     6          4    36    k01, m01 (acc)       15
+P01 pair, 1st (k00*m10)        8     7          3    35    k00, m10             15
+P01 pair, 2nd (k01*m11)        8     7          4    36    k01, m11 (acc)       15
+P02 pair, 1st (k00*m20)        8     6          6    38    k00, m20             15
+P02 pair, 2nd (k01*m21)        8     6          7    39    k01, m21 (acc)       15
+P11 pair, 1st (k10*m10)        8     7          6    38    k10, m10             15
+P11 pair, 2nd (k11*m11)        8     7          7    39    k11, m11 (acc)       15
+P12 pair, 1st (k10*m20)        8     2          7    39    k10, m20             15
+P12 pair, 2nd (k11*m21)        8     2          0    40    k11, m21 (acc)       15
+P22 pair, 1st (k20*m20)        8     3          7    39    k20, m20             15
+P22 pair, 2nd (k21*m21)        8     3          0    40    k21, m21 (acc)       15
+state amp pair, 1st (m00*wc0)  9     5          1    41    m00, w_call0         12
+state amp pair, 2nd (m01*wc1)  9     5          2    42    m01, w_call1 (acc)   12
+state lag pair, 1st (m10*wc0)  9     6          1    41    m10, w_call0         12
+state lag pair, 2nd (m11*wc1)  9     6          2    42    m11, w_call1 (acc)   12
+state lead pair, 1st (m20*wc0) 9     7          1    41    m20, w_call0         12
+state lead pair, 2nd (m21*wc1) 9     7          2    42    m21, w_call1 (acc)   12
+============================== ===== ========== ==== ===== ==================== =====
+
+A cluster waits 2 to 9 cycles in the entry register, depending on the phase of ``in_valid``. Its outputs
+are registered at cycle 46 and held for one beat, and ``in_valid`` + 56 always falls inside that beat, so
+``LANE_DATAPATH_LATENCY`` is 56. The registers outside the multipliers run on eight gated clocks, one per
+phase (enable the phase bit, test enable the lane's ``scan_en``), and the entry register on a ninth gated by
+``in_valid``. These clock gates replace load enables, so no enable multiplexer sits in front of a register.
 
 Arithmetic and formats
 ----------------------
@@ -344,14 +427,18 @@ is due ``8 (4 D - 3)`` cycles after slot ``4 b + 3``, so no stall occurs when::
 
     32 D - 24 >= L + 40 + 4,   that is   D = ceil((L + 68) / 32)
 
-============================== ===============================
+============================== ====================================================================
 Figure                         Value
-============================== ===============================
-lane latency ``L``             to be measured on the lane RTL
-delivery bound                 40 cycles
+============================== ====================================================================
+lane latency ``L``             62 cycles: datapath 56, and 6 in the lane around it (port register,
+                               intensity queue write, bank read through the SRAM wrapper 3,
+                               innovation port register)
+filter recurrence              27 cycles (limit 32)
+delivery                       36 cycles from the batch's last innovation at the filter to
+                               ``gain_valid``, 38 at the lane port (limit 40)
 return to the dealer           4 cycles
-``D`` in the package           6 (no stall for L up to 124)
-============================== ===============================
+``D`` in the package           ``ceil((62 + 68) / 32)`` = 5 (no stall for L up to 92)
+============================== ====================================================================
 
 A smaller ``D`` lets new gains act sooner, and a larger one only delays them. The reference model reads ``D``
 from the package, and the bench cases are written again when it changes.
@@ -458,21 +545,21 @@ A reset must last until every register of its domain has been cleared and until 
 crossing has seen its up flag fall, because only then does that side drop its half of a handshake. A
 two-flop synchroniser sees a level that has been stable for three of its own clock periods.
 
-=========== ================== =========================================================================
-Reset       Minimum            Reason
-=========== ================== =========================================================================
-``rst_n``   72 ``clk`` cycles  The ``tck`` side of the BIST crossing needs 3 ``tck`` periods (60 ns) to
-                               see the ``clk`` side go down, and the up flag falls one ``clk`` cycle after
-                               the pin. 62 ns is 68 cycles, rounded up for margin. The ``hclk`` side needs
-                               only 7.5 ns. If ``tck`` is stopped, nothing is crossing, and the ``tck`` side
-                               sees the ``clk`` side up again when ``tck`` starts.
-``hresetn`` 4 ``hclk`` cycles  The ``clk`` side needs 3 ``clk`` periods (2.7 ns) to see the ``hclk`` side
-                               go down, after one ``hclk`` edge that clears the up flag. 4 cycles give
-                               10 ns.
-``trst_n``  20 ns              The TAP and the ``tck`` side of its crossing clear asynchronously, with or
-                               without ``tck``, and the ``clk`` side sees the request fall within 2.7 ns. One
-                               ``tck`` period keeps test sequences simple.
-=========== ================== =========================================================================
+For a crossing with source period ``Ts`` and destination period ``Td``, the source's reset must last
+``3 Td + 3 Ts`` and the destination's ``4 Ts + 3 Td``, with the domain's own clock running.
+
+=========== =================== ========================================================================
+Reset       Minimum             Reason
+=========== =================== ========================================================================
+``rst_n``   100 ``clk`` cycles  The BIST start crossing from ``tck`` needs 4 x 20 + 3 x 0.909 = 82.7 ns.
+                                100 cycles are 90.9 ns. The crossings with ``hclk`` need only 12.7 ns.
+``hresetn`` 6 ``hclk`` cycles   The status crossing from ``clk`` needs 4 x 0.909 + 3 x 2.5 = 11.1 ns.
+                                6 cycles are 15 ns.
+``trst_n``  4 ``tck`` cycles,   The BIST result crossing from ``clk`` needs 4 x 0.909 + 3 x 20 = 63.6 ns.
+            ``tck`` running     The TAP itself clears at once, even with ``tck`` stopped. Then the
+                                crossings need only that ``tck`` runs 4 cycles before the next
+                                BIST_START Update-DR, which any scan from Test-Logic-Reset takes.
+=========== =================== ========================================================================
 
 The first access after a reset is specified in the interface description.
 
@@ -538,12 +625,31 @@ include a period in which nothing is written back, which is why the window start
 Lane area
 ~~~~~~~~~
 
-A lane's cells take about 3,800 um2 after repair (estimate) and its four SRAMs 4 x 16.72 x 84 = 5,618 um2.
-At 56% utilisation that needs 16,820 um2. The floorplan gives each lane 171 x 96.5 um = 16,500 um2, which
-puts the estimate at 57.1%, within the planned point or two above 56%. Utilisation counts cells, taps and
+A lane's cells take about 6,600 um2 in the first synthesis, against 3,800 um2 estimated, and its four SRAMs
+4 x 16.72 x 84 = 5,618 um2. At 56% the lane outline needs about 206 x 116 um instead of the planned
+170 x 97 um, and the engine about 475 x 237 um. The floorplan still gives each lane 170.1 x 99.09 um in an
+engine of 405 x 203.04 um, which puts the lane at 76.8%, a listed miss. Utilisation counts cells, taps and
 macros over the core, without fill and decap, and is measured on the final routed database. The top's
-region is sized by its SRAMs, pins and routing rather than by that rule. With 2,900 um2 of cells and
-4,575 um2 of SRAM in about 16,200 um2 it is near 46%, and that figure is reported.
+region is sized by its SRAMs, pins and routing rather than by that rule, and its utilisation is reported.
+Its cell area was planned from the estimate of 15,000 cells.
+
+Cell counts
+~~~~~~~~~~~
+
+The first synthesis gives the lane 53,934 cells (23,000 estimated) and the engine's own logic 74,279
+(15,000 estimated). The design is neither padded nor cut to meet the estimates. In a generic synthesis the
+largest parts of the top are:
+
+==================================== ==============================================
+Unit                                 Cells (first synthesis)
+==================================== ==============================================
+gain filter                          about 21,700, with five 18x18 multipliers and its queues
+collector                            8,600
+dealer                               5,200
+register file (AHB-Lite)             5,100
+AXI read engine                      4,500
+AXI write engine                     4,500
+==================================== ==============================================
 
 SRAM paths
 ~~~~~~~~~~
@@ -618,20 +724,21 @@ measured once to confirm it.
 Floorplan
 ---------
 
-The engine is a 2:1 rectangle of 405 x 203 um. The top's own region is a vertical spine 58 um wide down the
-middle. The four lanes stand two on each side of it, with their pins on the edge that faces the spine.
+The engine is a 2:1 rectangle of 405 x 203.04 um with lanes of 170.1 x 99.09 um, the current floorplan
+(`Lane area`_ gives the size the first synthesis asks). The top's own region is a vertical spine about
+60 um wide down the middle. The four lanes stand two on each side of it, with their pins on the edge that faces the spine.
 
 =========== ============ ============= ================ ===========================
 Instance    Position     Orientation   Pin edge         Origin (um)
 =========== ============ ============= ================ ===========================
-u_lane0     south-west   R0            east             (5, 0)
-u_lane1     north-west   R0            east             (5, 106.5)
-u_lane2     south-east   MY            west             (234, 0)
-u_lane3     north-east   MY            west             (234, 106.5)
+u_lane0     south-west   R0            east             (5.02, 0)
+u_lane1     north-west   R0            east             (5.02, 103.95)
+u_lane2     south-east   MY            west             (234.9, 0)
+u_lane3     north-east   MY            west             (234.9, 103.95)
 =========== ============ ============= ================ ===========================
 
-The width is 5 + 171 + 58 + 171 = 405 um and the height 96.5 + 10 + 96.5 = 203 um, so a channel of 10 um
-separates the two lanes on each side. The west lanes stand 5 um in from the west edge, so the AHB-Lite, TAP,
+The width is 5.02 + 170.1 + 59.78 + 170.1 = 405 um and the height 99.09 + 4.86 + 99.09 = 203.04 um, so a
+channel of 4.86 um separates the two lanes on each side. The west lanes stand 5 um in from the west edge, so the AHB-Lite, TAP,
 scan and interrupt pins spread along the whole west edge on M4 and M6 and reach the spine through that strip
 and the west channel. The AXI pins, ``clk`` and ``rst_n`` sit on the south edge of the spine.
 
