@@ -749,6 +749,9 @@ module bce_engine_tb;
     result = captured[RESULT_BITS-1:0];
   endtask
 
+  // Time of the last poll that still read the BIST as running
+  realtime bist_busy_ns;
+
   // Polls BIST_RESULT (instruction already selected) until done; returns the clk cycle of the capture
   task automatic wait_bist(output logic [RESULT_BITS-1:0] result, output longint done_cycle);
     logic [255:0] captured;
@@ -760,6 +763,7 @@ module bce_engine_tb;
         done_cycle = memory.cycle;
         return;
       end
+      bist_busy_ns = $realtime;
     end
     fail("BIST never reported done");
   endtask
@@ -1383,6 +1387,7 @@ module bce_engine_tb;
     logic [31:0] status;
     longint start_cycle;
     longint done_cycle;
+    realtime bist_start_ns;
     logic [3:0] bypass_codes [12];
     logic [63:0] entry;
     bit stuck;
@@ -1442,6 +1447,7 @@ module bce_engine_tb;
       ahb.read(STATUS, status);
     if (!status[BIST_ACTIVE])
       fail("bist_active not set while BIST runs");
+    bist_start_ns = $realtime;
 
     // A table access during BIST waits for its end and is then performed
     pattern = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
@@ -1451,7 +1457,12 @@ module bce_engine_tb;
       fail($sformatf("table entry written during BIST reads %h, expected %h", entry, pattern[63:0]));
 
     tap.select(IR_BIST_RESULT);
+    bist_busy_ns = bist_start_ns;
     wait_bist(result, done_cycle);
+    // The window of the BIST load for power: from the STATUS read that shows it active to the last poll that
+    // still reads it running
+    $display("FIGURE bist_start_ns %0d", longint'(bist_start_ns));
+    $display("FIGURE bist_end_ns %0d", longint'(bist_busy_ns));
     $display("BIST done %0d cycles after the start of the TAP sequence", done_cycle - start_cycle);
     if (done_cycle - start_cycle > BIST_CYCLE_LIMIT)
       fail($sformatf("BIST took %0d cycles, limit %0d", done_cycle - start_cycle, BIST_CYCLE_LIMIT));
