@@ -50,6 +50,8 @@ include flow/flow.mk
 # Constraints and taps before routing
 FLOW_BUILD ?= $(CURDIR)/$(BUILD)/flow
 LANE_RESULTS := $(FLOW_BUILD)/lane/results/asap7/lane/base
+# The lane's final layout is that of its ECO round
+LANE_FINAL := $(FLOW_BUILD)/lane/results/asap7/lane/eco
 ENGINE_RESULTS := $(FLOW_BUILD)/engine/results/asap7/engine/base
 
 # The top's synthesis reads only the lane's interface, so a view from the lane's global placement serves it here.
@@ -78,7 +80,7 @@ $(ENGINE_RESULTS)/bce_engine.lef: $(FLOW_BUILD)/engine/finish.done flow/engine/a
 		WORK_HOME=$(FLOW_BUILD)/engine NUM_CORES=$(NUM_CORES) RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract
 
-handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef
+handoff: lane-eco lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef
 	mkdir -p $(HANDOFF)/engine $(HANDOFF)/lane
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
 	cp $(ENGINE_RESULTS)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef
@@ -87,12 +89,12 @@ handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef
 	cp $(ENGINE_RESULTS)/scan_chains.txt $(HANDOFF)/engine/scan_chains.txt
 	cp constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc \
 		constraints/engine_capture.sdc constraints/engine_mbist.sdc $(HANDOFF)/engine/
-	cp $(LANE_RESULTS)/6_final.gds $(HANDOFF)/lane/bce_lane.gds
+	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/bce_lane.gds
 	cp $(LANE_RESULTS)/bce_lane.lef $(HANDOFF)/lane/bce_lane.lef
 	cp $(LANE_RESULTS)/bce_lane_slow.lib $(LANE_RESULTS)/bce_lane_fast.lib $(LANE_RESULTS)/bce_lane_typical.lib \
 		$(HANDOFF)/lane/
-	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/lane/bce_lane.v
-	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/lane/bce_lane.spef
+	cp $(LANE_FINAL)/6_final.v $(HANDOFF)/lane/bce_lane.v
+	cp $(LANE_FINAL)/6_final.spef $(HANDOFF)/lane/bce_lane.spef
 	cp $(LANE_RESULTS)/scan_chains.txt $(HANDOFF)/lane/scan_chains.txt
 	cp constraints/lane.sdc constraints/lane_func.sdc constraints/lane_shift.sdc constraints/lane_capture.sdc \
 		constraints/lane_mbist.sdc constraints/lane_view.sdc $(HANDOFF)/lane/

@@ -79,14 +79,35 @@ $(LANE_BUILD)/finish.done: $(LANE_BUILD)/route.done
 	$(call flow_orfs,lane) do-gds
 	touch $@
 
+# ECO round on the routed lane
+# Hold repair against extracted parasitics and incremental routing (flow/common/eco.tcl) into the flow variant
+# 'eco', whose final report and GDS are the stock steps. LANE_ECO_SDC names the mode it repairs.
+LANE_ECO_SDC ?= $(FLOW_ROOT)/constraints/lane_func.sdc
+LANE_BASE = $(LANE_BUILD)/results/asap7/lane/base
+LANE_ECO = $(LANE_BUILD)/results/asap7/lane/eco
+
+$(LANE_BUILD)/stamps/eco.hash: $(FLOW_ROOT)/flow/common/eco.tcl $(LANE_ECO_SDC) flow-stamps
+	$(flow_stamp)
+
+$(LANE_BUILD)/eco.done: $(LANE_BUILD)/finish.done $(LANE_BUILD)/stamps/eco.hash
+	mkdir -p $(LANE_ECO)
+	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO)/5_route.sdc
+	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO)/6_1_fill.sdc
+	$(call flow_orfs,lane) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_INPUT=$(LANE_BASE)/6_final.odb ECO_SDC=$(LANE_ECO_SDC) ECO_SETUP=1 ECO_OUTPUT=$(LANE_ECO)/6_1_fill.odb
+	$(call flow_orfs,lane) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(call flow_orfs,lane) FLOW_VARIANT=eco do-gds
+	touch $@
+
 # Lane abstract for the engine
-# Written from the routed lane, or from the clock tree stage (LANE_ABSTRACT_SOURCE = 4_cts) so that the top can
-# start earlier. A view from global placement (3_3_place_gp) serves only the top's synthesis in CI, since it
-# carries the unbuffered clock net's delay as the lane's insertion delay. Each corner's view is written in a session of its own, or the fast view takes the slow
-# clock-to-output.
-LANE_ABSTRACT_SOURCE ?= 6_final
+# Written from the lane after its ECO round, or from the clock tree stage (LANE_ABSTRACT_SOURCE = 4_cts) so that
+# the top can start earlier. A view from global placement (3_3_place_gp) serves only the top's synthesis in CI,
+# since it carries the unbuffered clock net's delay as the lane's insertion delay. Each corner's view is written in
+# a session of its own, or the fast view takes the slow clock-to-output. The source is named from the base
+# variant's results.
+LANE_ABSTRACT_SOURCE ?= ../eco/6_final
 lane_abstract_input = $(or $(if $(filter 3_3_place_gp,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/global_place.done), \
-	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done),$(LANE_BUILD)/finish.done)
+	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done),$(LANE_BUILD)/eco.done)
 
 $(LANE_BUILD)/stamps/abstract.hash: $(lane_abstract_input) flow-stamps
 	mkdir -p $(dir $@) && (echo $(LANE_ABSTRACT_SOURCE); cat $(LANE_BUILD)/results/asap7/lane/base/$(LANE_ABSTRACT_SOURCE).odb) | sha256sum > $@.new && \
@@ -104,7 +125,7 @@ $(LANE_BUILD)/abstract.done: $(LANE_BUILD)/stamps/abstract.hash $(FLOW_ROOT)/flo
 	$(call lane_view,typical)
 	touch $@
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-abstract
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-eco lane-abstract
 lane-synth: $(LANE_BUILD)/synth.done
 lane-floorplan: $(LANE_BUILD)/floorplan.done
 lane-global-place: $(LANE_BUILD)/global_place.done
@@ -112,6 +133,7 @@ lane-place: $(LANE_BUILD)/place.done
 lane-cts: $(LANE_BUILD)/cts.done
 lane-route: $(LANE_BUILD)/route.done
 lane-final: $(LANE_BUILD)/finish.done
+lane-eco: $(LANE_BUILD)/eco.done
 lane-abstract: $(LANE_BUILD)/abstract.done
 
 ENGINE_BUILD = $(FLOW_BUILD)/engine

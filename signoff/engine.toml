@@ -118,7 +118,7 @@ sources.VSS = [
 [[macro]]
 name = "bce_lane"
 lef = "build/flow/lane/results/asap7/lane/base/bce_lane.lef"
-gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
+gds = "build/flow/lane/results/asap7/lane/eco/6_final.gds"
 lib = { slow = "build/flow/lane/results/asap7/lane/base/bce_lane_slow.lib", typical = "build/flow/lane/results/asap7/lane/base/bce_lane_typical.lib", fast = "build/flow/lane/results/asap7/lane/base/bce_lane_fast.lib" }
 
 # Staging buffers and record banks
@@ -130,6 +130,13 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Lockup latches
+# A DLLx1 at the end of each chain segment, and at every clk to hclk hop, that the flow's scan stitching adds
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan segments and clock domains, open while their clock is low"
 
 # Scan is added after synthesis
 [[inserted]]

@@ -4,8 +4,8 @@ design = "designs/lane.json"
 
 [files]
 synth = "build/flow/lane/results/asap7/lane/base/1_2_yosys.v"
-odb = "build/flow/lane/results/asap7/lane/base/6_final.odb"
-gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
+odb = "build/flow/lane/results/asap7/lane/eco/6_final.odb"
+gds = "build/flow/lane/results/asap7/lane/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -53,6 +53,18 @@ load_ff = 10.0
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# The top's SRAMs, in the engine bench that tests the lane where it stands
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# Lockup latches
+# A DLLx1 at the end of each chain segment, and at every clk to hclk hop, that the flow's scan stitching adds
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between scan segments and clock domains, open while their clock is low"
 
 # Scan is added after synthesis
 [[inserted]]

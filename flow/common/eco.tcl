@@ -1,0 +1,216 @@
+# ECO round on a routed database: ECO_INPUT in, ECO_OUTPUT out, timed with ECO_SDC
+# Cells that were there before keep their places, so only new and resized cells are legalized, and only the nets
+# whose pins changed or moved are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+# Port budgets follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+if { [file exists $::env(PLATFORM_DIR)/derate.tcl] } {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc eco_extract { tag } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/eco_${tag}.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+proc eco_report { tag } {
+  puts "eco $tag: setup WNS [format %.1f [expr { 1e12 * [sta::worst_slack_cmd max] }]] ps, hold WNS [format %.1f [expr { 1e12 * [sta::worst_slack_cmd min] }]] ps"
+  report_tns
+  report_tns -min
+}
+
+# Each net's pins and their cells' places, to find afterwards the nets that the repair touched
+proc eco_net_signatures { block } {
+  set sig [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+    }
+    dict set sig [$net getName] [lsort $pins]
+  }
+  return $sig
+}
+
+# Pins off the supply straps
+# The pin placer can leave a pin touching a strap of its own layer at the strap's edge, which shorts it to the
+# supply. Such a pin moves along its edge to the nearest free track that keeps the layer's spacing to every strap.
+proc eco_pins_off_straps { block } {
+  set moved {}
+  foreach bterm [$block getBTerms] {
+    if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set clear [$layer getSpacing]
+        set shapes [eco_supply_shapes $block $layer]
+        if { ![eco_overlaps $shapes [$box xMin] [$box yMin] [$box xMax] [$box yMax] $clear] } {
+          continue
+        }
+        set horizontal [expr { [$layer getDirection] eq "HORIZONTAL" }]
+        set grid [$block findTrackGrid $layer]
+        set pitch [expr { $horizontal ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0] }]
+        set pitch [lindex $pitch 2]
+        set taken [eco_pin_boxes $block $layer]
+        foreach step [eco_steps 400] {
+          set d [expr { $step * $pitch }]
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+          if { $horizontal } {
+            set y0 [expr { $y0 + $d }]
+            set y1 [expr { $y1 + $d }]
+          } else {
+            set x0 [expr { $x0 + $d }]
+            set x1 [expr { $x1 + $d }]
+          }
+          if { [eco_overlaps $shapes $x0 $y0 $x1 $y1 $clear] || [eco_overlaps $taken $x0 $y0 $x1 $y1 $clear] } {
+            continue
+          }
+          set status [$bpin getPlacementStatus]
+          odb::dbBPin_destroy $bpin
+          set bpin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+          $bpin setPlacementStatus $status
+          puts "eco: pin [$bterm getName] moved by [expr { $d / 1000.0 }] um off a supply strap"
+          lappend moved [[$bterm getNet] getName]
+          break
+        }
+        break
+      }
+    }
+  }
+  return $moved
+}
+
+proc eco_supply_shapes { block layer } {
+  set shapes {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [$box getTechLayer] eq $layer } {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+proc eco_pin_boxes { block layer } {
+  set boxes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [$box getTechLayer] eq $layer } {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc eco_overlaps { shapes x0 y0 x1 y1 clear } {
+  foreach shape $shapes {
+    lassign $shape a0 b0 a1 b1
+    if { $x1 + $clear > $a0 && $x0 - $clear < $a1 && $y1 + $clear > $b0 && $y0 - $clear < $b1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# 1, -1, 2, -2 and so on
+proc eco_steps { count } {
+  set steps {}
+  for { set i 1 } { $i <= $count } { incr i } {
+    lappend steps $i [expr { -$i }]
+  }
+  return $steps
+}
+
+eco_extract before
+eco_report before
+
+set before [eco_net_signatures $block]
+
+remove_fillers
+set moved_pins [eco_pins_off_straps $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+set margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15 }]
+# The lane's first round read 4 setup misses and 29 slew misses where sign-off, on the same extraction, read 79
+# and 101, so the repair works with margins
+repair_design -slew_margin 25 -cap_margin 20 -verbose
+if { [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) } {
+  repair_timing -setup -setup_margin 60 -verbose
+}
+repair_timing -hold -hold_margin $margin -verbose
+
+# Only cells that the repair added or resized may move: the rest are locked while they are legalized
+set frozen {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+       && [dict get $masters $name] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend frozen $inst
+  }
+}
+detailed_placement
+foreach inst $frozen {
+  $inst setPlacementStatus PLACED
+}
+
+set after [eco_net_signatures $block]
+set touched 0
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] eq $pins && $name ni $moved_pins } {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets rerouted"
+global_route -end_incremental
+
+set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
+detailed_route {*}$drt_args
+set_propagated_clock [all_clocks]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+eco_extract after
+eco_report after
+
+write_db $::env(ECO_OUTPUT)
