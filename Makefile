@@ -50,8 +50,7 @@ include flow/flow.mk
 # Constraints and taps before routing
 FLOW_BUILD ?= $(CURDIR)/$(BUILD)/flow
 LANE_RESULTS := $(FLOW_BUILD)/lane/results/asap7/lane/base
-# The lane's final layout is that of its ECO round
-LANE_FINAL := $(FLOW_BUILD)/lane/results/asap7/lane/eco
+LANE_FINAL := $(LANE_RESULTS)
 ENGINE_RESULTS := $(FLOW_BUILD)/engine/results/asap7/engine/base
 
 # The top's synthesis reads only the lane's interface, so a view from the lane's global placement serves it here.
@@ -80,7 +79,7 @@ $(ENGINE_RESULTS)/bce_engine.lef: $(FLOW_BUILD)/engine/finish.done flow/engine/a
 		WORK_HOME=$(FLOW_BUILD)/engine NUM_CORES=$(NUM_CORES) RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract
 
-handoff: lane-eco lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef
+handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef
 	mkdir -p $(HANDOFF)/engine $(HANDOFF)/lane
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
 	cp $(ENGINE_RESULTS)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef

@@ -100,14 +100,15 @@ $(LANE_BUILD)/eco.done: $(LANE_BUILD)/finish.done $(LANE_BUILD)/stamps/eco.hash
 	touch $@
 
 # Lane abstract for the engine
-# Written from the lane after its ECO round, or from the clock tree stage (LANE_ABSTRACT_SOURCE = 4_cts) so that
-# the top can start earlier. A view from global placement (3_3_place_gp) serves only the top's synthesis in CI,
-# since it carries the unbuffered clock net's delay as the lane's insertion delay. Each corner's view is written in
-# a session of its own, or the fast view takes the slow clock-to-output. The source is named from the base
-# variant's results.
-LANE_ABSTRACT_SOURCE ?= ../eco/6_final
+# Written from the routed lane, or from the clock tree stage (LANE_ABSTRACT_SOURCE = 4_cts) so that the top can
+# start earlier. A view from global placement (3_3_place_gp) serves only the top's synthesis in CI, since it
+# carries the unbuffered clock net's delay as the lane's insertion delay. Each corner's view is written in a
+# session of its own, or the fast view takes the slow clock-to-output. The source is named from the base
+# variant's results, so the ECO round's database is ../eco/6_final.
+LANE_ABSTRACT_SOURCE ?= 6_final
 lane_abstract_input = $(or $(if $(filter 3_3_place_gp,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/global_place.done), \
-	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done),$(LANE_BUILD)/eco.done)
+	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done), \
+	$(if $(filter ../eco/6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/eco.done),$(LANE_BUILD)/finish.done)
 
 $(LANE_BUILD)/stamps/abstract.hash: $(lane_abstract_input) flow-stamps
 	mkdir -p $(dir $@) && (echo $(LANE_ABSTRACT_SOURCE); cat $(LANE_BUILD)/results/asap7/lane/base/$(LANE_ABSTRACT_SOURCE).odb) | sha256sum > $@.new && \
