@@ -71,7 +71,8 @@
       "+test=gains +seed=1",
       "+test=gains +seed=2",
       "+test=mode_changes",
-      "+test=tap_bist"
+      "+test=tap_bist",
+      "+test=tap_bist +stuck=u_lane2.u_banks.u_sram3.u_macro:0:0:0 +expect_macro=11 +expect_address=0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,10 +183,54 @@ def generate_tile(tile, directory, delay):
           f"median quality {median}, final G {final}, true G at the end {truth}")
 
 
+# Field limits
+# Records, intensities and cycle words are drawn over the whole range of every field, which takes the lane's
+# multiplier operands up to their top bits.
+@dataclass
+class Limits:
+    name: str
+    count: int
+    cycle_index: int
+    seed: int
+    record_base: int
+    intensity_base: int
+    call_base: int
+    gain_step: int
+
+
+LIMITS = Limits("limits", 16 * 9 + 6, 101, 5, 0x00_2000_0FD0, 0x00_2001_0000, 0x00_2002_0000, 2)
+
+
+def generate_limits(case, directory, delay):
+    rng = random.Random(case.seed)
+    table = [rng.getrandbits(64) for _ in range(TABLE_ENTRIES)]
+    records = [rng.getrandbits(128) for _ in range(case.count)]
+    beats = [0] * ((case.count + 3) // 4)
+    for index in range(case.count):
+        beats[index // 4] |= rng.getrandbits(32) << (32 * (index % 4))
+    gains = (q15(rng.uniform(0.6, 1.4)), q15(rng.uniform(-0.4, 0.4)),
+             q15(rng.uniform(-0.4, 0.4)), q15(rng.uniform(0.6, 1.4)))
+    parameters = bce_model.Parameters(case.count, case.cycle_index, case.record_base, case.intensity_base,
+                                      case.call_base, case.gain_step, gains)
+    result = bce_model.run(parameters, table, records, beats, delay)
+
+    prefix = os.path.join(directory, case.name)
+    bce_model.write_parameters(prefix + ".params", parameters, f"{case.name}, run parameters")
+    bce_model.write_hex(prefix + ".table", table, 16, f"{case.name}, cycle table")
+    bce_model.write_hex(prefix + ".records", records, 32, f"{case.name}, records before the run")
+    bce_model.write_hex(prefix + ".intensities", beats, 32, f"{case.name}, intensity beats")
+    bce_model.write_expected(prefix, result)
+
+    final = " ".join(f"{g / ONE:.3f}" for g in result.gains)
+    print(f"{case.name}: {case.count} clusters, cycle {case.cycle_index}, fields over their whole range, "
+          f"final G {final}")
+
+
 def generate(directory, delay):
     os.makedirs(directory, exist_ok=True)
     for tile in TILES:
         generate_tile(tile, directory, delay)
+    generate_limits(LIMITS, directory, delay)
 
 
 def main():

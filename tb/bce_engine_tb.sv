@@ -1092,6 +1092,10 @@ module bce_engine_tb;
     load_case("partial");
     run_case(case_count, "partial");
 
+    // Records, intensities and cycle word over their whole field ranges
+    load_case("limits");
+    run_case(case_count, "limits");
+
     // Intensities long after their records, so the dealer waits for them to land
     memory_default();
     memory.reorder = 1'b1;
