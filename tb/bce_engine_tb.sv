@@ -68,9 +68,9 @@ module bce_engine_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
+  logic trst_n = 1'b1;
 
   // Engine ports
   logic [3:0]   m_axi_awid;
@@ -1795,6 +1795,11 @@ module bce_engine_tb;
     join_none
 
     // Power-on reset
+    // The resets fall just after time 0, so that the asynchronous clears act before the first clock edge.
+    #0.001;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
     #(100.0 + real'($urandom_range(3000, 0)) / 1000.0);
     rst_n = 1'b1;
     #(real'($urandom_range(3000, 0)) / 1000.0);
