@@ -22,6 +22,7 @@ lane-resized-3                    b35770f     see below       -18.2      -34.7  
 engine-first-pass                 928ff9e     global route    -329.0 *   -69,695 *  not read   0         n/a    55,276 top cells, 88% of die
 top-timing (placed, own run)      513b9db     detailed place  -284.4     -63,655    not read   n/a       n/a    55,191 top cells
 top-timing-2 (placed, own run)    400db4e*    detailed place  -482.5     -28,600    not read   n/a       n/a    55,281 top cells
+lane-routed-1 (sign-off)          b35770f     GDS, sign-off   -47.7      -707       -32.0      0         5      60,194 cells, 58.16% util
 ================================  ==========  ==============  ==========  =========  =========  ========  =====  ==========================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -29,7 +30,13 @@ The row marked 400db4e* placed an intermediate state of that commit's RTL (run-p
 down-counters), with timing-driven global placement off after RSZ-2008; it is not comparable with the row
 above it.
 
+The lane-routed-1 row is sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
+count of the kit's deck on the GDS (the router itself left none).
+
 Records of the runs that decided something:
+
+- `lane-first-signoff.rst`: the routed lane through its first full sign-off, what failed and why, and the ECO
+  round that stopped in detailed routing.
 
 - `lane-first-synthesis.rst`: the lane is more than twice its estimate, so its outline is too small.
 - `lane-resized-outline.rst`: the lane at 55% in its new outline meets setup after the tree; ``scan_en`` was

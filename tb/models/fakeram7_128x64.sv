@@ -30,7 +30,16 @@ module fakeram7_128x64 (
   initial begin
     stuck_enable = 0;
     if ($value$plusargs("stuck=%s", setting)) begin
-      own_path = $sformatf("%m");
+      // A flattened netlist names the macro with slashes and an escape, as u_banks/u_sram0/u_macro
+      path = $sformatf("%m");
+      own_path = "";
+      for (int position = 0; position < path.len(); position++) begin
+        character = path.substr(position, position);
+        if (character == "/")
+          own_path = {own_path, "."};
+        else if (character != "\\" && character != " ")
+          own_path = {own_path, character};
+      end
       first = 0;
       for (int last = 0; last <= setting.len(); last++) begin
         if (last < setting.len()) begin
