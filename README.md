@@ -10,11 +10,12 @@ times under the top.
 
 ![The engine after placement: four lanes around the spine, the spine's four SRAMs in two columns](runs/engine_placed.png)
 
-The design is not signed off. Both levels are synthesised at full size, placed in their 2:1 floorplan and
-globally routed with no overflow; detailed routing, GDS and the full `signoff run` have not been completed
-at either level. The lane meets setup after its clock tree, and its hold repair now happens at the tree
-stage. The top's own logic is 23% over its sign-off cell ceiling and misses 909 ps by about 280 ps after
-placement. The RTL is not frozen.
+The design is not signed off. The lane has been routed, streamed to GDS and put through a full `signoff run`
+(run lane-routed-1): 18 checks pass, and 10 fail, each listed with its cause in tb/pending. The engine met
+909 ps after placement and has been taken through its clock tree and global routing with no overflow; its
+detailed routing, GDS and full sign-off were running when these figures were written (run engine-pass-2). The
+top's own logic is 23% over its sign-off cell ceiling. The RTL is not frozen: the lane's call unit, the
+assertions' reset and the AXI write engine's acknowledged counts need changes (see Open items).
 
 ## Targets and results
 
@@ -23,22 +24,22 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 500 clusters per 1,000 cycles | 500 | engine bench, test=workload (commit 400db4e) |
-| Bench on the RTL | all runs pass | 16 of 16 items pass | `signoff ... --only bench` (commit 400db4e) |
-| Coverage | 90% of lines and branches | 99.1% lines, 97.7% branches | `signoff ... --only coverage` (commit 928ff9e) |
-| Mutants | 85% of 30, 70% of 20 in control | 90%, 95% (commit 928ff9e); 86.7%, 95% (513b9db) | runs/mutant-survivors.rst |
+| Bench on the RTL | all runs pass | 16 of 16 items pass | `signoff ... --only bench` (commit 4175866) |
+| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches; lane 100%, 99.8% | `signoff ... --only coverage` (commit 76ead98); lane-routed-1 |
+| Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | `signoff ... --only mutants` (commit 76ead98); lane-routed-1 |
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
 | Top's own cells | 15,000 (estimate), ceiling 45,000 | 55,191 after synthesis (miss) | runs/top-size-and-timing.rst |
-| Lane utilization | at least 56%, within two points | 58.2% at global route (not yet routed) | lane-resized-3 |
+| Lane utilization | at least 56%, within two points | 58.16% on the routed lane | lane-routed-1 |
 | Outline | 2:1, channels at most 10 um | 497.88 x 248.94 um (0.124 mm2), 4.86 um channels | engine-first-pass |
-| Setup, lane, 909 ps at SS | met in func and mbist | +0.1 ps after the tree (func SDC); -18.2 ps at global route, all on ``scan_en`` into clock gates in the flow mode | lane-resized-1, lane-resized-3 |
-| Hold, lane, SS and FF | 8 ps uncertainty | -35.6 ps (TNS -0.2 ns) after repair at global route | lane-resized-3 |
-| Setup, engine | met in func and mbist | -284.4 ps after placement (miss) | top-timing |
+| Setup, lane, 909 ps | met in every mode, SS to FF | -47.7 ps at SS, 79 endpoints, all from the SRAMs into the BIST compare (miss) | lane-routed-1 |
+| Hold, lane | met in every mode | -32.0 ps at FF, 13 scan paths between collars (miss) | lane-routed-1 |
+| Setup, engine | met in func and mbist | +19.9 ps after placement (flow mode); sign-off not yet run | engine-pass-2 |
 | SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
 | Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
 | Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
-| Static IR drop | engine 2.0%, lane 0.4% | not run | |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 1.05% at the workload (miss); engine not yet run | lane-routed-1 |
 | BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, RTL top with placed lane netlist | signoff/bist_netlist.sh |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | lane: router clean, deck 5 markers and 2 shorts at four port pins (miss); ASAP7 has no antenna rules | lane-routed-1 |
 
 ## Layout of the repository
 
@@ -79,7 +80,13 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 
 ## Open items
 
-Open items stand in tb/pending. Not done yet: detailed routing, GDS and the full `signoff run` at both levels;
-flat timing, the scan shift simulation, the final targets and the BIST fault simulation on final databases;
-the IR drop at the workload and BIST loads; the hand-off views from a clean build; closing the top's timing
-and size; RTL freeze. One surviving mutant (bit 10 of the collector's call slot) has no test that kills it.
+Every miss stands in tb/pending with its figure and run. The RTL changes that the lane's sign-off calls for are
+known but not yet made, because each one means the lane's full run again: the call unit's `second` register
+takes an attribute that keeps Yosys from recoding it (sign-off's `rtl` check), each collar registers the SRAM's
+output before its compare (setup and slew), the assertions sample on the falling clock edge so that they hold
+from any start state, and the AXI write engine clears its acknowledged counts on reset as the interface
+says (gate-level `registers` run). With them go a pin placement that keeps off the lane's M6 straps, a denser
+lane grid for its 0.4% drop, and the lane's clock tree near its SRAMs. The ECO stage (`make lane-eco`) stopped in
+detailed routing and is not used. Still to run on final databases: flat timing, the scan shift simulation,
+the final targets and the BIST fault simulation with the engine's netlist, and the power and drop at the BIST
+load. The four-state check's self-test fails for `hresetn` (listed). The top is 23% over its cell ceiling.
