@@ -64,3 +64,12 @@ Diagnosis and what followed
 - Clock slew, port skew and the IR drop need the tree and the grid again: the leaf that drives the six
   registers is far from them, and the grid's M5 straps are 0.12 um wide at a 5.4 um pitch. The rtl, gatesim and
   mutant misses call for RTL and bench changes. These wait for the lane's next full run.
+
+Power and drop at the BIST load
+-------------------------------
+
+``signoff run signoff/lane_bist.toml --only power,ir`` took the activity of the bench's BIST run between the
+figures it prints (20,181 to 25,331 ns, while the March runs) on the same lane. The lane drew 54.1 mW there
+against 58.7 mW on the workload, and its static drop was 1.07% on VDD and 1.09% on VSS against 1.05% and 1.02%
+on the workload, so at the lane the two loads are within a few percent of each other. Both miss the lane's
+0.4%.
