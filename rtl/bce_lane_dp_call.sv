@@ -77,7 +77,9 @@ module bce_lane_dp_call (
     end
   end
 
-  logic [1:0] second;
+  // The encoding is fixed, because Yosys takes this register for a state machine and would recode it one-hot
+  // under the same name, so that its bits no longer match the RTL's.
+  (* fsm_encoding = "none" *) logic [1:0] second;
 
   always_ff @(posedge compare_clock) begin
     call <= first;
