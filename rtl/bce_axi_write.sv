@@ -434,7 +434,7 @@ module bce_axi_write (
   end
 
   always_ff @(posedge clk) begin
-    if (run_go) begin
+    if (run_go || !rst_n) begin
       record_acked <= '0;
       call_acked <= '0;
     end else if (response_valid && (response_code == 2'b00)) begin

@@ -1082,6 +1082,15 @@ module bce_engine_tb;
     // Runs shorter than the four lanes, so some lanes get no cluster
     for (int count = 1; count < 4; count++)
       run_case(count, $sformatf("run of %0d clusters", count));
+
+    // A clk reset after a run returns CLUSTERS_DONE to 0 once the hclk side sees the clk side again
+    pulse_clk_reset(RESET_CLK_CYCLES);
+    settle();
+    ahb.read(STATUS, status);
+    if (status[6:0] != 7'b1000000)
+      fail($sformatf("rst_n after a run: STATUS %h, expected clk_reset_seen alone", status));
+    ahb.read_expect(CLUSTERS_DONE, 32'h0, '1, "CLUSTERS_DONE after rst_n that follows a run");
+    clear_status();
   endtask
 
   task automatic test_gains();
@@ -1545,6 +1554,7 @@ module bce_engine_tb;
         fail($sformatf("%s: STATUS %h, expected clk_reset_seen alone", label, status));
       ahb.write(STATUS, 32'h40);
       ahb.read_expect(STATUS, 32'h0, 32'h7F, "STATUS after W1C of clk_reset_seen");
+      ahb.read_expect(CLUSTERS_DONE, 32'h0, '1, {label, ": CLUSTERS_DONE after the reset"});
       check_initial_gains(label);
       check_writes(case_count, 1'b0, label);
       requests = memory.read_requests + memory.write_requests;
