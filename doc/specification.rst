@@ -587,8 +587,10 @@ Memory BIST
 ~~~~~~~~~~~
 
 Every SRAM sits behind a wrapper that holds its collar: a 2:1 mux on address, data, write enable and chip
-enable, and a registered comparator on the read data. BIST runs March C- on all 20 SRAMs in parallel at
-1.10 GHz, with all-zero and all-one words::
+enable, and a registered comparator behind the read register, so that no logic follows the macro's output. A
+mismatch therefore reaches the March engine three cycles after the compared read, and the engine records the
+address that it carried down a three-stage line. BIST runs March C- on all 20 SRAMs in parallel at 1.10 GHz,
+with all-zero and all-one words::
 
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 

@@ -1,7 +1,7 @@
 // March C- engine for a group of SRAMs of one size, tested in parallel through their collars.
 // It issues one operation a cycle: up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0), with all-zero
-// and all-one words. The collars report a mismatch two cycles after the compared read, so the address follows the
-// operations down a two-stage line and is recorded with the first mismatch of each macro.
+// and all-one words. The collars report a mismatch three cycles after the compared read, so the address follows
+// the operations down a three-stage line and is recorded with the first mismatch of each macro.
 module bce_march #(
   parameter int ADDR_WIDTH = 8,
   parameter int DATA_WIDTH = 128,
@@ -29,9 +29,10 @@ module bce_march #(
   logic [2:0] element;
   logic [ADDR_WIDTH-1:0] address;
   logic second;
-  logic [1:0] flush;
+  logic [2:0] flush;
   logic write_bit;
   logic expect_bit;
+  logic [ADDR_WIDTH-1:0] address_read;
   logic [ADDR_WIDTH-1:0] address_delayed;
   logic [ADDR_WIDTH-1:0] address_compared;
 
@@ -59,7 +60,7 @@ module bce_march #(
       element <= 3'd0;
       address <= '0;
       second <= 1'b0;
-      flush <= 2'd0;
+      flush <= 3'd0;
     end else if (start) begin
       issuing <= 1'b1;
       active <= 1'b1;
@@ -76,15 +77,15 @@ module bce_march #(
           address <= descending ? address - 1'b1 : address + 1'b1;
         end else if (element == 3'd5) begin
           issuing <= 1'b0;
-          flush <= 2'd3;
+          flush <= 3'd4;
         end else begin
           element <= element_next;
           address <= (element_next == 3'd3 || element_next == 3'd4) ? TOP_ADDRESS : '0;
         end
       end
     end else if (active) begin
-      flush <= flush - 2'd1;
-      if (flush == 2'd1) begin
+      flush <= flush - 3'd1;
+      if (flush == 3'd1) begin
         active <= 1'b0;
         done <= 1'b1;
       end
@@ -104,11 +105,13 @@ module bce_march #(
     end
   end
 
+  // The expected word follows its compare flag by a cycle, when the collars register the read data.
   always_ff @(posedge clk) begin
     bist_addr <= address;
     write_bit <= operation_value;
-    expect_bit <= operation_value;
-    address_delayed <= bist_addr;
+    expect_bit <= write_bit;
+    address_read <= bist_addr;
+    address_delayed <= address_read;
     address_compared <= address_delayed;
   end
 

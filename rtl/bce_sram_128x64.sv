@@ -21,6 +21,7 @@ module bce_sram_128x64 (
   logic [6:0] macro_addr;
   logic [63:0] macro_wdata;
   logic [63:0] macro_rdata;
+  logic compare_read;
   logic compare_pending;
   logic [63:0] expect_pending;
 
@@ -46,10 +47,14 @@ module bce_sram_128x64 (
   end
 
   // Comparator
+  // The registered read data is compared, so that only that register follows the macro's output. The March
+  // engine sends the expected word a cycle after its compare flag, and the flag waits here a cycle more, so both
+  // meet rdata. A mismatch therefore shows three cycles after the compare flag.
   always_ff @(posedge clk) begin
-    compare_pending <= bist_select & bist_compare;
+    compare_read <= bist_select & bist_compare;
+    compare_pending <= compare_read;
     expect_pending <= bist_expect;
-    bist_mismatch <= compare_pending & (macro_rdata != expect_pending);
+    bist_mismatch <= compare_pending & (rdata != expect_pending);
   end
 
 endmodule

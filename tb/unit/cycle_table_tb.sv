@@ -24,6 +24,7 @@ module cycle_table_tb;
   logic [63:0] bist_wdata = '0;
   logic bist_compare = 1'b0;
   logic [63:0] bist_expect = '0;
+  logic [63:0] expect_next = '0;
   logic bist_mismatch;
 
   always #(PERIOD_NS / 2.0) clk = ~clk;
@@ -122,6 +123,10 @@ module cycle_table_tb;
       bist_we <= 1'b0;
       bist_compare <= 1'b0;
 
+      // The expected word follows its compare flag by a cycle, and is random when no compare is due
+      bist_expect <= expect_next;
+      expect_next = random_word();
+
       if (fill_index < 128) begin
         if (!request_active && !request_previous) begin
           table_request <= 1'b1;
@@ -152,9 +157,9 @@ module cycle_table_tb;
             bit wrong;
             wrong = $urandom_range(3, 0) == 0;
             bist_compare <= 1'b1;
-            bist_expect <= wrong ? ~reference[address] : reference[address];
-            compare_due[cycle + 2] = 1'b1;
-            compare_mismatch[cycle + 2] = wrong;
+            expect_next = wrong ? ~reference[address] : reference[address];
+            compare_due[cycle + 3] = 1'b1;
+            compare_mismatch[cycle + 3] = wrong;
           end
         end
       end else begin

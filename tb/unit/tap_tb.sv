@@ -143,7 +143,8 @@ module tap_tb;
     end
   end
 
-  // Collar models of the top's SRAMs: read data registered, mismatch one cycle later
+  // Collar models of the top's SRAMs: macro output, read register, then the compare against the expected word
+  // that the March engine sends a cycle after its compare flag
   int staging_stuck_macro = -1;
   int staging_stuck_address = 0;
   int staging_stuck_bit = 0;
@@ -155,16 +156,20 @@ module tap_tb;
 
   logic [127:0] staging_memory [3][256];
   logic [127:0] staging_read [3];
+  logic [127:0] staging_rdata [3];
+  logic [2:0] staging_compare_read;
   logic [2:0] staging_compare_held;
   logic [127:0] staging_expect_held;
   logic [63:0] table_memory [128];
   logic [63:0] table_read;
+  logic [63:0] table_rdata;
+  logic table_compare_read;
   logic table_compare_held;
   logic [63:0] table_expect_held;
 
   always @(posedge clk) begin
     for (int m = 0; m < 3; m++) begin
-      staging_compare_held[m] <= 1'b0;
+      staging_compare_read[m] <= 1'b0;
       if (staging_bist_select && staging_bist_ce) begin
         if (staging_bist_we) begin
           staging_memory[m][staging_bist_addr] <= staging_bist_wdata;
@@ -175,14 +180,16 @@ module tap_tb;
             word[staging_stuck_bit] = staging_stuck_value;
           end
           staging_read[m] <= word;
-          staging_compare_held[m] <= staging_bist_compare;
+          staging_compare_read[m] <= staging_bist_compare;
         end
       end
-      staging_bist_mismatch[m] <= staging_compare_held[m] && staging_read[m] != staging_expect_held;
+      staging_rdata[m] <= staging_read[m];
+      staging_compare_held[m] <= staging_compare_read[m];
+      staging_bist_mismatch[m] <= staging_compare_held[m] && staging_rdata[m] != staging_expect_held;
     end
     staging_expect_held <= staging_bist_expect;
 
-    table_compare_held <= 1'b0;
+    table_compare_read <= 1'b0;
     if (table_bist_select && table_bist_ce) begin
       if (table_bist_we) begin
         table_memory[table_bist_addr] <= table_bist_wdata;
@@ -193,10 +200,12 @@ module tap_tb;
           word[table_stuck_bit] = table_stuck_value;
         end
         table_read <= word;
-        table_compare_held <= table_bist_compare;
+        table_compare_read <= table_bist_compare;
       end
     end
-    table_bist_mismatch <= table_compare_held && table_read != table_expect_held;
+    table_rdata <= table_read;
+    table_compare_held <= table_compare_read;
+    table_bist_mismatch <= table_compare_held && table_rdata != table_expect_held;
     table_expect_held <= table_bist_expect;
   end
 
