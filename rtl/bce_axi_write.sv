@@ -326,7 +326,6 @@ module bce_axi_write (
     if (run_go || !rst_n) begin
       push_beat <= '0;
       call_read_beat <= '0;
-      call_beats_read <= '0;
       call_sent <= '0;
     end else begin
       if (push)
