@@ -72,7 +72,7 @@
       "+test=gains +seed=2",
       "+test=mode_changes",
       "+test=tap_bist",
-      "+test=tap_bist +stuck=u_lane2.u_banks.u_sram3.u_macro:0:0:0 +expect_macro=11 +expect_address=0"
+      "+test=tap_bist +stuck=u_lane2.u_banks.u_sram3.u_macro:0:0:0,u_lane0.u_banks.u_sram0.u_macro:255:127:1,u_lane1.u_banks.u_sram1.u_macro:1:64:0,u_lane3.u_banks.u_sram2.u_macro:128:31:1 +expect_macro=11 +expect_address=0 +expect_macro2=0 +expect_address2=255 +expect_macro3=5 +expect_address3=1 +expect_macro4=14 +expect_address4=128"
     ]
   },
   "spec": "doc/specification.rst",

@@ -781,11 +781,12 @@ module bce_engine_tb;
   task automatic read_bist_expectation();
     int macro;
     int address;
-    string names [2][2];
-    names = '{'{"expect_macro=%d", "expect_address=%d"}, '{"expect_macro2=%d", "expect_address2=%d"}};
+    string names [4][2];
+    names = '{'{"expect_macro=%d", "expect_address=%d"}, '{"expect_macro2=%d", "expect_address2=%d"},
+              '{"expect_macro3=%d", "expect_address3=%d"}, '{"expect_macro4=%d", "expect_address4=%d"}};
     foreach (bist_expected_address[k])
       bist_expected_address[k] = 0;
-    for (int k = 0; k < 2; k++) begin
+    for (int k = 0; k < 4; k++) begin
       if (!$value$plusargs(names[k][0], macro))
         continue;
       if (!$value$plusargs(names[k][1], address))
