@@ -326,7 +326,6 @@ module bce_axi_write (
     if (run_go || !rst_n) begin
       push_beat <= '0;
       call_read_beat <= '0;
-      call_beats_read <= '0;
       call_sent <= '0;
     end else begin
       if (push)
@@ -434,7 +433,7 @@ module bce_axi_write (
   end
 
   always_ff @(posedge clk) begin
-    if (run_go) begin
+    if (run_go || !rst_n) begin
       record_acked <= '0;
       call_acked <= '0;
     end else if (response_valid && (response_code == 2'b00)) begin
