@@ -80,13 +80,13 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 
 ## Open items
 
-Every miss stands in tb/pending with its figure and run. The RTL changes that the lane's sign-off calls for are
-known but not yet made, because each one means the lane's full run again: the call unit's `second` register
-takes an attribute that keeps Yosys from recoding it (sign-off's `rtl` check), each collar registers the SRAM's
-output before its compare (setup and slew), the assertions sample on the falling clock edge so that they hold
-from any start state, and the AXI write engine clears its acknowledged counts on reset as the interface
-says (gate-level `registers` run). With them go a pin placement that keeps off the lane's M6 straps, a denser
-lane grid for its 0.4% drop, and the lane's clock tree near its SRAMs. The ECO stage (`make lane-eco`) stopped in
-detailed routing and is not used. Still to run on final databases: flat timing, the scan shift simulation,
-the final targets and the BIST fault simulation with the engine's netlist, and the power and drop at the BIST
-load. The four-state check's self-test fails for `hresetn` (listed). The top is 23% over its cell ceiling.
+Every miss stands in tb/pending with its figure and run. After the lane-routed-1 and engine-pass-2 databases
+were built (from commit 7e4fa92's RTL), the RTL changes that the lane's sign-off called for were made (commit
+e1e5e1d): the call unit's `second` register keeps its binary encoding, so that sign-off's `rtl` check can match
+it; each collar compares the SRAM's registered output, so that no logic follows the macro (setup); the AXI write
+engine clears its acknowledged counts on `rst_n`, as the interface says (gate-level `registers` run). The bench,
+mutants, coverage and the BIST simulation on the RTL pass with them, but they have not yet been through the
+flow, so the RTL is not frozen. The lane's next full run also needs a pin placement that keeps off its M6 straps,
+a denser grid for its 0.4% drop, and its clock tree near the SRAMs again. The ECO stage (`make lane-eco`) stopped
+in detailed routing and is not used. The four-state check's self-test fails for `hresetn` (listed). The top is
+23% over its cell ceiling.
