@@ -35,3 +35,21 @@ the BIST result shift register and ``scan_out`` ports, which the flow mode times
 
 Hold repair at the two stages took 16 and about 110 minutes; at global route it made no progress for over 600
 iterations on endpoints that it could not fix, before it met the margin.
+
+Detailed routing
+----------------
+
+Detailed routing converged from 18,586 violations after its first iteration to 2,170, 1,325, 108 and 60 after
+the fifth (about three hours on 8 threads, shared with the lane's sign-off and CI). The last 60 did not move
+through ten more iterations of guide tiles and optimization, each of up to 12 minutes, and the router was still
+iterating when this was written, so the engine has no GDS and no sign-off run yet::
+
+    [INFO DRT-0199]   Number of violations = 60.
+    Viol/Layer          M6
+    Metal Spacing       43
+    Short               17
+
+All 60 lie on M6 at x = 303.48 um, the pin edge of the mirrored lanes u_lane2 and u_lane3 that faces the spine,
+at y = 16.8 to 17.5, 65.7 to 66.2 and 143.7 to 144.5 um, where the lane's own port pins touch or come within
+7 nm of its M6 straps (lane-routed-1). The top router cannot move them; the fix is in the lane's pin placement.
+No marker was reported at the pin edges of the two lanes in R0.
