@@ -13,7 +13,8 @@ times under the top.
 The design is not signed off. The lane has been routed, streamed to GDS and put through a full `signoff run`
 (run lane-routed-1): 18 checks pass, and 10 fail, each listed with its cause in tb/pending. The engine met
 909 ps after placement and has been taken through its clock tree and global routing with no overflow; its
-detailed routing, GDS and full sign-off were running when these figures were written (run engine-pass-2). The
+detailed routing stalled at 60 M6 markers, all at lane port pins that touch the lane's own supply straps, so the
+engine has no GDS and no sign-off run yet (run engine-pass-2). The
 top's own logic is 23% over its sign-off cell ceiling. The RTL is not frozen: the lane's call unit, the
 assertions' reset and the AXI write engine's acknowledged counts need changes (see Open items).
 
@@ -86,7 +87,8 @@ e1e5e1d): the call unit's `second` register keeps its binary encoding, so that s
 it; each collar compares the SRAM's registered output, so that no logic follows the macro (setup); the AXI write
 engine clears its acknowledged counts on `rst_n`, as the interface says (gate-level `registers` run). The bench,
 mutants, coverage and the BIST simulation on the RTL pass with them, but they have not yet been through the
-flow, so the RTL is not frozen. The lane's next full run also needs a pin placement that keeps off its M6 straps,
-a denser grid for its 0.4% drop, and its clock tree near the SRAMs again. The ECO stage (`make lane-eco`) stopped
+flow, so the RTL is not frozen. The lane's pins now keep out of its M6 straps' spans (commit 8fcb885, seen in a trial
+placement), and its next full run also needs a denser grid for its 0.4% drop and its clock tree near the SRAMs
+again. The ECO stage (`make lane-eco`) stopped
 in detailed routing and is not used. The four-state check's self-test fails for `hresetn` (listed). The top is
 23% over its cell ceiling.
