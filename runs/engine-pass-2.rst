@@ -41,8 +41,9 @@ Detailed routing
 
 Detailed routing converged from 18,586 violations after its first iteration to 2,170, 1,325, 108 and 60 after
 the fifth (about three hours on 8 threads, shared with the lane's sign-off and CI). The last 60 did not move
-through ten more iterations of guide tiles and optimization, each of up to 12 minutes, and the router was still
-iterating when this was written, so the engine has no GDS and no sign-off run yet::
+through twelve more iterations of guide tiles and optimization, each of up to 12 minutes, and the router was
+stopped in its 17th optimization iteration, so this pass left the engine with no routed database, GDS or
+sign-off run::
 
     [INFO DRT-0199]   Number of violations = 60.
     Viol/Layer          M6
