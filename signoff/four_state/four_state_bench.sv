@@ -35,6 +35,10 @@ module four_state_bench;
   logic jtag_tdo;
   logic [31:0] scan_out;
 
+  // HWDATA is left unknown, as AHB-Lite defines it only in a write's data phase. A zero there would load
+  // IRQ_ENABLE with a known value on its clock gate's unknown first edges, and so hide a missing hresetn.
+  logic [31:0] ahb_hwdata = 'x;
+
   // tck stays stopped until after trst_n has risen
   bce_engine dut (
     .clk(clk),
@@ -76,7 +80,7 @@ module four_state_bench;
     .ahb_haddr(12'd0),
     .ahb_htrans(2'd0),
     .ahb_hsize(3'd2),
-    .ahb_hwdata(32'd0),
+    .ahb_hwdata(ahb_hwdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
     .ahb_hrdata(ahb_hrdata),

@@ -18,28 +18,71 @@ module fakeram_256x128 (
   string character;
   string own_path;
   string path;
-  string tail;
   string number;
   int colon [3];
   int found;
   int first;
 
-  // +stuck=<path>:<address>:<bit>:<value>, several separated by commas; path as %m prints it, or a tail of it
-  // starting after a dot. The block declares nothing, so that %m names the instance alone; plain strings keep
-  // Icarus able to run it.
+  // Dots for slashes, escapes and spaces dropped
+  function automatic string normalised(string name);
+    string result;
+    string letter;
+    result = "";
+    for (int position = 0; position < name.len(); position++) begin
+      letter = name.substr(position, position);
+      if (letter == "/")
+        result = {result, "."};
+      else if (letter != "\\" && letter != " ")
+        result = {result, letter};
+    end
+    return result;
+  endfunction
+
+  // Every level of the wanted path, counted from the end, equals the own path's level there, or ends it after an
+  // underscore
+  function automatic bit selected(string own, string wanted);
+    int own_end;
+    int own_start;
+    int wanted_end;
+    int wanted_start;
+    string level;
+    string candidate;
+    if (wanted.len() == 0)
+      return 0;
+    own_end = own.len();
+    wanted_end = wanted.len();
+    while (wanted_end > 0) begin
+      wanted_start = wanted_end;
+      while (wanted_start > 0 && wanted.substr(wanted_start - 1, wanted_start - 1) != ".")
+        wanted_start--;
+      own_start = own_end;
+      while (own_start > 0 && own.substr(own_start - 1, own_start - 1) != ".")
+        own_start--;
+      if (own_end <= own_start || wanted_end <= wanted_start)
+        return 0;
+      level = wanted.substr(wanted_start, wanted_end - 1);
+      candidate = own.substr(own_start, own_end - 1);
+      if (candidate != level) begin
+        if (candidate.len() <= level.len())
+          return 0;
+        if (candidate.substr(candidate.len() - level.len() - 1, candidate.len() - 1) != {"_", level})
+          return 0;
+      end
+      wanted_end = wanted_start - 1;
+      own_end = own_start - 1;
+    end
+    return 1;
+  endfunction
+
+  // +stuck=<path>:<address>:<bit>:<value>, several separated by commas; path as %m prints it, or its last levels.
+  // A flattened netlist names the macro with one escaped identifier, with slashes (u_banks/u_sram0/u_macro) or
+  // with dots after a prefix (u_u_banks.u_sram0.u_macro), so slashes also separate levels and a level of the own
+  // path may carry a prefix that ends in an underscore. The block declares nothing, so that %m names the
+  // instance alone; plain strings keep Icarus able to run it.
   initial begin
     stuck_enable = 0;
     if ($value$plusargs("stuck=%s", setting)) begin
-      // A flattened netlist names the macro with slashes and an escape, as u_banks/u_sram0/u_macro
-      path = $sformatf("%m");
-      own_path = "";
-      for (int position = 0; position < path.len(); position++) begin
-        character = path.substr(position, position);
-        if (character == "/")
-          own_path = {own_path, "."};
-        else if (character != "\\" && character != " ")
-          own_path = {own_path, character};
-      end
+      own_path = normalised($sformatf("%m"));
       first = 0;
       for (int last = 0; last <= setting.len(); last++) begin
         if (last < setting.len()) begin
@@ -58,13 +101,8 @@ module fakeram_256x128 (
           end
         end
         if (found == 3 && colon[0] > 0) begin
-          path = entry.substr(0, colon[0] - 1);
-          tail = own_path;
-          if (own_path.len() > path.len()) begin
-            tail = own_path.substr(own_path.len() - path.len() - 1, own_path.len() - 1);
-            path = {".", path};
-          end
-          if (tail == path) begin
+          path = normalised(entry.substr(0, colon[0] - 1));
+          if (selected(own_path, path)) begin
             stuck_enable = 1;
             number = entry.substr(colon[0] + 1, colon[1] - 1);
             stuck_address = number.atoi();
@@ -72,7 +110,7 @@ module fakeram_256x128 (
             stuck_bit = number.atoi();
             number = entry.substr(colon[2] + 1, entry.len() - 1);
             stuck_value = number.atoi() != 0;
-            $display("%m: bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+            $display("%s: bit %0d of word %0d stuck at %0d", own_path, stuck_bit, stuck_address, stuck_value);
           end
         end
       end
