@@ -123,13 +123,16 @@ if {$mode in {shift capture}} {
 
 # In the flow mode the scan ports are timed only so that scan_en gets a buffer tree and the chain ends get hold
 # repair. Their real budgets are met at 5 ns in shift and capture, so scan_en is given that period here too,
-# because at 909 ps its tree to every scan flop and clock gate fails by far and repair would chase it.
+# because at 909 ps its tree to every scan flop and clock gate fails by far and repair would chase it. scan_out
+# gets the 2.5 ns that shift leaves it after the launching edge, because at 909 ps the gate and the wire to the
+# west edge failed by 400 ps and setup repair spent over an hour on them after global routing.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports {scan_in* scan_en}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
   set_max_delay 5000 -from [get_ports scan_en]
-  set_output_delay {*}$outside -max [expr {0.45 * $clk_period}] [get_ports scan_out*]
+  set_output_delay {*}$outside -max 0 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+  set_max_delay 2500 -ignore_clock_latency -to [get_ports scan_out*]
 }
 
 # In the scan modes rst_n bypasses its synchroniser and the tester drives it like scan_en

@@ -75,12 +75,18 @@ export PLACE_DENSITY = 0.62
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+# Repair aims 20% inside the slew and load limits, since routed wires on the collars' wide fanouts came out
+# longer than the estimates
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # The SRAMs block the H-tree's middle levels, whose wires then ran over 200 um unbuffered and skewed the register
 # tree by 200 ps after routing. Buffers every 20 um and balanced levels keep the branches alike. Port budgets
-# follow the built tree, so the SDC is read again before repair.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 20 -balance_levels
+# follow the built tree, so the SDC is read again before repair. Leaf clusters stay within 30 um, because one
+# far leaf's wire in the bank channel gave 300 ps of clock slew.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 20 -balance_levels \
+	-sink_clustering_max_diameter 30
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/set_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
