@@ -14,7 +14,9 @@ The design is not signed off. The lane has been routed, streamed to GDS and put 
 (run lane-routed-1): 18 checks pass, and 10 fail, each listed with its cause in tb/pending. The engine met
 909 ps after placement and has been taken through its clock tree and global routing with no overflow; its
 detailed routing stalled at 60 M6 markers, all at lane port pins that touch the lane's own supply straps, so the
-engine has no GDS and no sign-off run yet (run engine-pass-2). The
+engine has no GDS and no sign-off run yet (run engine-pass-2). With the revised RTL, the pins kept off the
+straps and a denser grid, the lane routed again with no router marker (run lane-routed-2, commit f1c1d43); its
+sign-off and the engine's next pass on its views had not finished at this commit. The
 top's own logic is 23% over its sign-off cell ceiling. The RTL is not frozen: the lane's call unit, the
 assertions' reset and the AXI write engine's acknowledged counts need changes (see Open items).
 
@@ -90,5 +92,5 @@ mutants, coverage and the BIST simulation on the RTL pass with them, but they ha
 flow, so the RTL is not frozen. The lane's pins now keep out of its M6 straps' spans (commit 8fcb885, seen in a trial
 placement), and its next full run also needs a denser grid for its 0.4% drop and its clock tree near the SRAMs
 again. The ECO stage (`make lane-eco`) stopped
-in detailed routing and is not used. The four-state check's self-test fails for `hresetn` (listed). The top is
+in detailed routing and is not used. The four-state check's self-test now fails for each reset left out, `hresetn` included. The top is
 23% over its cell ceiling.
