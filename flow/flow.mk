@@ -165,7 +165,8 @@ $(ENGINE_BUILD)/stamps/place.hash: $(FLOW_ROOT)/flow/engine/pins.tcl $(FLOW_ROOT
 		$(SCAN_HOOKS) $(LANE_VIEWS)/scan_chains.txt flow-stamps
 	$(flow_stamp)
 
-$(ENGINE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl $(LANE_VIEW_FILES) flow-stamps
+$(ENGINE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl $(FLOW_ROOT)/flow/engine/post_cts.tcl \
+		$(FLOW_ROOT)/flow/common/balance_gates.tcl $(LANE_VIEW_FILES) flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/stamps/synth.hash | $(LANE_VIEW_FILES)

@@ -88,9 +88,11 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # Clock tree
+# After the tree, post_cts.tcl delays the clock gates' inputs until their registers' mean arrival meets the free
+# registers' (flow/common/balance_gates.tcl), and then repairs timing.
 # Buffers every 20 um and balanced levels, as in the lane, where the SRAMs and the lanes block the H-tree's
 # middle levels
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 20 -balance_levels
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)
