@@ -199,7 +199,30 @@ $(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/route.done
 	$(call flow_orfs,engine) do-gds
 	touch $@
 
-.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final
+# ECO round on the routed engine
+# The same hold repair and incremental routing as the lane's (flow/common/eco.tcl), against the lane's final
+# views, into the flow variant 'eco'. The flow mode of the constraints leaves the scan controls free, so the
+# repair sees the functional and the shift paths together.
+ENGINE_ECO_SDC ?= $(FLOW_ROOT)/constraints/engine_flow.sdc
+ENGINE_ECO_SETUP ?= 0
+ENGINE_BASE = $(ENGINE_BUILD)/results/asap7/engine/base
+ENGINE_ECO = $(ENGINE_BUILD)/results/asap7/engine/eco
+
+$(ENGINE_BUILD)/stamps/eco.hash: $(FLOW_ROOT)/flow/common/eco.tcl $(ENGINE_ECO_SDC) $(LANE_VIEW_FILES) flow-stamps
+	$(flow_stamp)
+
+$(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/eco.hash
+	mkdir -p $(ENGINE_ECO)
+	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO)/5_route.sdc
+	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO)/6_1_fill.sdc
+	$(call flow_orfs,engine) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl \
+		RUN_LOG_NAME_STEM=eco ECO_INPUT=$(ENGINE_BASE)/6_final.odb ECO_SDC=$(ENGINE_ECO_SDC) \
+		ECO_SETUP=$(ENGINE_ECO_SETUP) ECO_OUTPUT=$(ENGINE_ECO)/6_1_fill.odb
+	$(call flow_orfs,engine) FLOW_VARIANT=eco do-6_final.sdc do-6_report
+	$(call flow_orfs,engine) FLOW_VARIANT=eco do-gds
+	touch $@
+
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-eco
 engine-synth: $(ENGINE_BUILD)/synth.done
 engine-floorplan: $(ENGINE_BUILD)/floorplan.done
 engine-global-place: $(ENGINE_BUILD)/global_place.done
@@ -207,3 +230,4 @@ engine-place: $(ENGINE_BUILD)/place.done
 engine-cts: $(ENGINE_BUILD)/cts.done
 engine-route: $(ENGINE_BUILD)/route.done
 engine-final: $(ENGINE_BUILD)/finish.done
+engine-eco: $(ENGINE_BUILD)/eco.done
