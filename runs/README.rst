@@ -23,7 +23,7 @@ engine-first-pass                 928ff9e     global route    -329.0 *   -69,695
 top-timing (placed, own run)      513b9db     detailed place  -284.4     -63,655    not read   n/a       n/a    55,191 top cells
 top-timing-2 (placed, own run)    400db4e*    detailed place  -482.5     -28,600    not read   n/a       n/a    55,281 top cells
 lane-routed-1 (sign-off)          b35770f     GDS, sign-off   -47.7      -707       -32.0      0         5      60,194 cells, 58.16% util
-lane-routed-2                     f1c1d43     GDS             -16.7 *    not read   -22.8 *    0         0 **   57.61% util
+lane-routed-2 (sign-off)          f1c1d43     GDS, sign-off   -4.3       -37        -22.7      0         0      57.61% util
 engine-pass-2                     7e4fa92     detailed route  +19.9 *    0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 ================================  ==========  ==============  ==========  =========  =========  ========  =====  ==========================
 
@@ -34,14 +34,13 @@ above it.
 
 In the engine-pass-2 row, * is after detailed placement, ** the flow's hold repair at global route with its
 margin, and *** the router's markers after its fifth iteration, all on the lanes' M6 pins.
-In the lane-routed-2 row, * is the flow's final report and ** the router's markers; its sign-off is not in
-the table. The lane-routed-1 row is sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
+The lane-routed-1 and lane-routed-2 rows are sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
 count of the kit's deck on the GDS (the router itself left none).
 
 Records of the runs that decided something:
 
 - `lane-routed-2.rst`: the lane with the registered collar compare, pins off the straps and a denser grid
-  routes with no marker; its sign-off had not finished.
+  routes with no marker and passes 24 sign-off checks; slack, slew and its clock tree still miss.
 - `engine-pass-2.rst`: the engine met 909 ps after placement with timing-driven placement back on, and its
   routing stalls at 60 markers on the lane pins that touch the lane's M6 straps.
 - `lane-first-signoff.rst`: the routed lane through its first full sign-off, what failed and why, and the ECO

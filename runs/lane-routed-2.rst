@@ -26,7 +26,35 @@ The router finished with no marker::
 
     [INFO DRT-0199]   Number of violations = 0.
 
-The full sign-off of this database was started but had not finished when these figures were written, so
-the lane's misses in tb/pending still name lane-routed-1 and are neither confirmed nor cleared by this run.
-The hold misses left by the flow are again on scan inputs of the collars' registers
-(``u_banks/u_sram0/expect_pending[111]`` at global route).
+Sign-off
+--------
+
+``signoff run signoff/lane.toml -j 3 --record`` on this database (signoff 1.6d, 79 minutes) passed 24 checks
+and failed four; the figures went to runs/signoff.csv::
+
+    SIGNOFF FAIL lane (not signed off): 24 passed; failed: ir; open: slack, clocks, electrical
+
+=============  ==============================================================================================
+Check          Result (lane-routed-2)
+=============  ==============================================================================================
+ir             passes its limits; it failed only because its pending row from lane-routed-1 still stood
+               ("nothing fails under the pending row lane:ir"), which is now removed. The M5 straps at
+               2.7 um cured the 1.05% drop of lane-routed-1.
+slack          setup -3.7 ps at SS in func (15 endpoints, TNS -28 ps) and -4.3 ps in mbist (19, -37 ps),
+               all from ``rst_n`` into ``u_march/fail_addr``; hold -22.7 ps at FF on 3 scan paths between
+               the collars' ``expect_pending[111]`` registers. lane-routed-1 read -47.7 ps and -32.0 ps.
+electrical     68 pins over the 320 ps slew limit at SS (worst 397 ps, ``u_banks/_4524_/A2``), 52 at TT and
+               47 at FF, on long nets behind the placer's BUFx2 buffers (``u_banks/place3266`` drives
+               ``record[83]`` to four loads); lane-routed-1 had 101, worst 505 ps.
+clocks         port skew 56.5 ps against 45.5 ps on 64 of 718 port registers at SS
+               (``u_datapath/valid_line[5]``), and 352.5 ps of clock slew at TT on 50 clock pins, the read
+               registers of ``u_banks/u_sram3`` behind ``clkbuf_leaf_126_clk_regs`` (30 loads).
+=============  ==============================================================================================
+
+Passed: lock, design, size, structure, lvs (the four shorted pins of lane-routed-1 are gone), equiv, grid,
+crossings, macros, placement, power, bench, coverage, parasitics, corners, routing, rtl (the call unit's
+register is now matched), gatesim (20 of 20), drc (the deck's five markers are gone), exceptions, constrained,
+sdc, mutants, goals (utilization 57.61%). Not applicable: rebuilt, frozen, antenna, levels, faults, record.
+
+The lane's views for the engine were written again from this database (``make lane-abstract``), each corner
+in a session of its own.
