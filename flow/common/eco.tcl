@@ -167,7 +167,8 @@ set margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN
 # and 101, so the repair works with margins
 repair_design -slew_margin 25 -cap_margin 20 -verbose
 if { [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) } {
-  repair_timing -setup -setup_margin 60 -verbose
+  set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 60 }]
+  repair_timing -setup -setup_margin $setup_margin -verbose
 }
 repair_timing -hold -hold_margin $margin -verbose
 
