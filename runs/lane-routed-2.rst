@@ -58,3 +58,20 @@ sdc, mutants, goals (utilization 57.61%). Not applicable: rebuilt, frozen, anten
 
 The lane's views for the engine were written again from this database (``make lane-abstract``), each corner
 in a session of its own.
+
+Power and drop at the two loads
+-------------------------------
+
+From the full run above (the bench's workload, TT) and from ``signoff run signoff/lane_bist.toml -j 3 --only
+power,ir`` (the BIST run of the bench between the figures it prints), on the same database:
+
+==============  ==========  ============  ============
+Load            Power       Drop on VDD   Drop on VSS
+==============  ==========  ============  ============
+workload        56.3 mW     0.324%        0.279%
+BIST            51.5 mW     0.342%        0.285%
+==============  ==========  ============  ============
+
+Both pass the lane's 0.4%. The worst points are clock leaf buffers and hold buffers beside the SRAMs' edges
+(``clkbuf_leaf_126_clk_regs`` and ``clkbuf_leaf_127_clk_regs`` at x = 88.83 um, ``u_banks/u_sram2/hold6003``),
+where lane-routed-1 read 1.05% and 1.09%.

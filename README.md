@@ -40,7 +40,7 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
 | Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
 | Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
-| Static IR drop | engine 2.0%, lane 0.4% | lane 1.05% at the workload, 1.09% at the BIST load (miss); engine not yet run | lane-routed-1 |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 0.32% (VDD) at the workload, 0.34% at the BIST load; engine not yet run | lane-routed-2 |
 | BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, RTL top with placed lane netlist | signoff/bist_netlist.sh |
 | DRC, LVS, antennas | clean | lane: router clean, deck 5 markers and 2 shorts at four port pins (miss); ASAP7 has no antenna rules | lane-routed-1 |
 
