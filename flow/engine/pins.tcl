@@ -28,3 +28,29 @@ foreach port [get_ports *] {
 }
 set_io_pin_constraint -region bottom:$spine -pin_names $south
 set_io_pin_constraint -region left:* -pin_names $west
+
+# Keep-outs at the straps
+# The top's M6 supply straps run to the west edge, and the pin placer left west pins on M6 touching them, which
+# the router could not mend (six markers at x = 0 in engine pass 3). Each strap's span on the west edge, widened by
+# the layer's width and spacing, is kept free of pins, as in the lane.
+set m6 [[[ord::get_db] getTech] findLayer M6]
+set clearance [expr { [$m6 getSpacing] + [$m6 getWidth] }]
+set dbu [$block getDbUnitsPerMicron]
+set keep_outs {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] ne $m6 || [$box xMin] > 0 } {
+        continue
+      }
+      set low [expr { double([$box yMin] - $clearance) / $dbu }]
+      set high [expr { double([$box yMax] + $clearance) / $dbu }]
+      lappend keep_outs -exclude [format "left:%.3f-%.3f" $low $high]
+    }
+  }
+}
+puts "engine pins: [expr { [llength $keep_outs] / 2 }] strap spans kept free on the west edge"
+set ::env(PLACE_PINS_ARGS) $keep_outs
