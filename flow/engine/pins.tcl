@@ -14,7 +14,9 @@ foreach inst [$block getInsts] {
     lappend spine_east [ord::dbu_to_microns [$box xMin]]
   }
 }
-set spine "[tcl::mathfunc::max {*}$spine_west]-[tcl::mathfunc::min {*}$spine_east]"
+# The south pins stand 2 um in from the lanes' edges: engine pass 3 placed clk at the very edge of u_lane0, where
+# its wire broke the spacing to the lane's obstruction on M4 and M5
+set spine "[expr { [tcl::mathfunc::max {*}$spine_west] + 2.0 }]-[expr { [tcl::mathfunc::min {*}$spine_east] - 2.0 }]"
 
 set south {}
 set west {}
@@ -52,5 +54,5 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "engine pins: [expr { [llength $keep_outs] / 2 }] strap spans kept free on the west edge"
+puts "engine pins: south edge $spine, [expr { [llength $keep_outs] / 2 }] strap spans kept free on the west edge"
 set ::env(PLACE_PINS_ARGS) $keep_outs
