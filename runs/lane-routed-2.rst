@@ -75,3 +75,14 @@ BIST            51.5 mW     0.342%        0.285%
 Both pass the lane's 0.4%. The worst points are clock leaf buffers and hold buffers beside the SRAMs' edges
 (``clkbuf_leaf_126_clk_regs`` and ``clkbuf_leaf_127_clk_regs`` at x = 88.83 um, ``u_banks/u_sram2/hold6003``),
 where lane-routed-1 read 1.05% and 1.09%.
+
+ECO rounds
+----------
+
+An ECO round on this database (``flow/common/eco.tcl`` with the flow mode of the constraints, setup margin
+20 ps, hold margin 15 ps, incremental routing of the touched nets, 3 threads) read setup -7.3 ps and hold
+-22.8 ps before repair, as sign-off did, then inserted 98 buffers for slew, resized 10 cells for setup and
+inserted 1,830 hold buffers (2,812 endpoints inside the margin), which left 5,554 nets to route again. The
+router's first pass read 647,239 markers at 30% and held 22 GB, and the round was stopped. It gave no database.
+The stage now can route every signal net again from a new global route (``ECO_REROUTE_ALL``), which the lane's
+round uses with a hold margin of 10 ps.

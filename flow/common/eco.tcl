@@ -161,7 +161,13 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-global_route -start_incremental
+# ECO_REROUTE_ALL routes every signal net again from a new global route, in place of the incremental route of the
+# touched nets: the lane's incremental rounds stopped once in detailed routing on nets that the repair had not
+# touched, and once read 647,239 markers at 30% of the router's first pass.
+set reroute_all [expr { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) }]
+if { !$reroute_all } {
+  global_route -start_incremental
+}
 set margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 15 }]
 # The lane's first round read 4 setup misses and 29 slew misses where sign-off, on the same extraction, read 79
 # and 101, so the repair works with margins
@@ -200,8 +206,25 @@ dict for {name pins} $after {
   }
   incr touched
 }
-puts "eco: $touched nets rerouted"
-global_route -end_incremental
+if { $reroute_all } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: $touched nets changed, the wires of all $destroyed routed nets removed"
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt -verbose
+} else {
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental
+}
 
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$drt_args
