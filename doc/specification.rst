@@ -764,3 +764,19 @@ operand network in the middle and the port registers along the pin edge.
 Partitions route signals up to M6. The top routes signals up to M7 and uses M8 and M9 for power only. The
 top's grid runs M7, M8 and M9 straps over the whole die and joins each lane's M6 straps, with supply from the
 bumps given to sign-off as source points on the M9 straps under each bump.
+
+RTL freeze
+----------
+
+The RTL in rtl/ is frozen as of commit e1e5e1d. Both levels were built from it: the lane through routing and a
+full sign-off (run lane-routed-2, where the netlist matched the RTL register for register and the gate-level
+runs passed), and the engine through its layout passes. A later change to rtl/ needs a reason from a report, a
+review or a failing test, named in its commit message and in the README's open items. Two such reasons are
+open at the freeze:
+
+- ``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are cleared at the first ``clk`` edge after
+  ``rst_n`` falls, so they can stay high for up to one cycle of reset, where the interface and the AXI4
+  protocol want them low throughout (found by reading the RTL against the interface; no test covers it).
+- The top's own logic is over its cell ceiling (see `Cell counts`_).
+
+The bench models in tb/ and the reference model are not part of the freeze.

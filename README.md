@@ -11,14 +11,14 @@ times under the top.
 ![The engine after placement: four lanes around the spine, the spine's four SRAMs in two columns](runs/engine_placed.png)
 
 The design is not signed off. The lane has been routed, streamed to GDS and put through a full `signoff run`
-(run lane-routed-1): 18 checks pass, and 10 fail, each listed with its cause in tb/pending. The engine met
-909 ps after placement and has been taken through its clock tree and global routing with no overflow; its
-detailed routing stalled at 60 M6 markers, all at lane port pins that touch the lane's own supply straps, so the
-engine has no GDS and no sign-off run yet (run engine-pass-2). With the revised RTL, the pins kept off the
-straps and a denser grid, the lane routed again with no router marker (run lane-routed-2, commit f1c1d43); its
-sign-off and the engine's next pass on its views had not finished at this commit. The
-top's own logic is 23% over its sign-off cell ceiling. The RTL is not frozen: the lane's call unit, the
-assertions' reset and the AXI write engine's acknowledged counts need changes (see Open items).
+(run lane-routed-2, commit f1c1d43): 24 checks pass, among them lvs, drc, rtl, gatesim, ir and the
+utilization goal, and three stay open with their figures in tb/pending: slack (setup -4.3 ps, hold -22.7 ps on
+three scan paths), electrical (68 pins over the slew limit) and clocks (port skew and one leaf's clock slew).
+The engine has no GDS and no sign-off run yet: its third pass stalled in detailed routing at 64 markers, 58 of
+them at lane pins that its lane views, written from an older lane database, still had at their old places
+(run engine-pass-3). Its fourth pass, from synthesis with the views of lane-routed-2 and the top's own pins
+kept off its straps, had not finished at this commit. The RTL is frozen (see the specification, RTL freeze).
+The top's own logic is 23% over its sign-off cell ceiling.
 
 ## Targets and results
 
@@ -28,21 +28,21 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 |---|---|---|---|
 | Throughput | at least 500 clusters per 1,000 cycles | 500 | engine bench, test=workload (commit 400db4e) |
 | Bench on the RTL | all runs pass | 16 of 16 items pass | `signoff ... --only bench` (commit 4175866) |
-| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches; lane 100%, 99.8% | `signoff ... --only coverage` (commit 76ead98); lane-routed-1 |
+| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches (in CI); lane 100%, 99.8% | `make test` (commit 76ead98); lane-routed-1 |
 | Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | `signoff ... --only mutants` (commit 76ead98); lane-routed-1 |
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
 | Top's own cells | 15,000 (estimate), ceiling 45,000 | 55,191 after synthesis (miss) | runs/top-size-and-timing.rst |
-| Lane utilization | at least 56%, within two points | 58.16% on the routed lane | lane-routed-1 |
+| Lane utilization | at least 56%, within two points | 57.61% on the routed lane | lane-routed-2 |
 | Outline | 2:1, channels at most 10 um | 497.88 x 248.94 um (0.124 mm2), 4.86 um channels | engine-first-pass |
-| Setup, lane, 909 ps | met in every mode, SS to FF | -47.7 ps at SS, 79 endpoints, all from the SRAMs into the BIST compare (miss) | lane-routed-1 |
-| Hold, lane | met in every mode | -32.0 ps at FF, 13 scan paths between collars (miss) | lane-routed-1 |
+| Setup, lane, 909 ps | met in every mode, SS to FF | -4.3 ps at SS, 19 endpoints from `rst_n` into the BIST fail address (miss) | lane-routed-2 |
+| Hold, lane | met in every mode | -22.7 ps at FF, 3 scan paths between collars (miss) | lane-routed-2 |
 | Setup, engine | met in func and mbist | +19.9 ps after placement (flow mode); sign-off not yet run | engine-pass-2 |
 | SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
 | Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
 | Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
 | Static IR drop | engine 2.0%, lane 0.4% | lane 0.32% (VDD) at the workload, 0.34% at the BIST load; engine not yet run | lane-routed-2 |
 | BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, RTL top with placed lane netlist | signoff/bist_netlist.sh |
-| DRC, LVS, antennas | clean | lane: router clean, deck 5 markers and 2 shorts at four port pins (miss); ASAP7 has no antenna rules | lane-routed-1 |
+| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine not yet routed; ASAP7 has no antenna rules | lane-routed-2 |
 
 ## Layout of the repository
 
@@ -83,14 +83,11 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 
 ## Open items
 
-Every miss stands in tb/pending with its figure and run. After the lane-routed-1 and engine-pass-2 databases
-were built (from commit 7e4fa92's RTL), the RTL changes that the lane's sign-off called for were made (commit
-e1e5e1d): the call unit's `second` register keeps its binary encoding, so that sign-off's `rtl` check can match
-it; each collar compares the SRAM's registered output, so that no logic follows the macro (setup); the AXI write
-engine clears its acknowledged counts on `rst_n`, as the interface says (gate-level `registers` run). The bench,
-mutants, coverage and the BIST simulation on the RTL pass with them, but they have not yet been through the
-flow, so the RTL is not frozen. The lane's pins now keep out of its M6 straps' spans (commit 8fcb885, seen in a trial
-placement), and its next full run also needs a denser grid for its 0.4% drop and its clock tree near the SRAMs
-again. The ECO stage (`make lane-eco`) stopped
-in detailed routing and is not used. The four-state check's self-test now fails for each reset left out, `hresetn` included. The top is
-23% over its cell ceiling.
+Every miss stands in tb/pending with its figure and run. The RTL was frozen at commit e1e5e1d, after the lane's
+sign-off matched its netlist to it; the open reasons for a later change are the AXI valid signals in the first
+cycle of reset (row axi_reset_valid) and the top's cell count (row engine:size). The lane's remaining misses
+are being taken on by an ECO round on its routed database (`make lane-eco`, every signal net routed again; the
+incremental round read 647,239 router markers and was stopped, runs/lane-routed-2.rst); its clock tree misses
+need the tree again. The engine's routing, GDS, sign-off, flat timing and the project's own checks on its final
+databases wait for its fourth pass (row routing_incomplete). The four-state check's self-test fails for each
+reset left out, `hresetn` included.
