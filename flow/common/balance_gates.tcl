@@ -4,10 +4,13 @@
 # paths and cost the gates' enables the same time. Each gate's clock input gets a chain of buffers until its
 # registers' mean arrival is within half a buffer of the free registers' mean arrival in the same clock.
 # Run alone on the repaired tree database of engine pass 3 (4_cts.odb), it added 75 buffers and took hold WNS
-# from -54 to -30 ps and setup WNS from -47.7 to -50.8 ps; it has not yet run inside a full flow.
+# from -54 to -30 ps and setup WNS from -47.7 to -50.8 ps. In engine pass 4 it added 74 buffers at 61 gates, 32 of them
+# less than 14 ps early, which the first buffer then made up to 27 ps late; since then a gate is left alone
+# unless it is at least half a buffer early.
 
 set balance_cell [expr { [info exists ::env(BALANCE_BUFFER)] ? $::env(BALANCE_BUFFER) : "BUFx4_ASAP7_75t_L" }]
 set balance_limit 16
+set balance_step [expr { [info exists ::env(BALANCE_STEP)] ? $::env(BALANCE_STEP) : 28.0 }]
 
 # Registers and gates reached from a clock net through its buffers and inverters
 proc ::balance_walk { net registers_var gates_var } {
@@ -102,11 +105,12 @@ dict for {gate_name clock_port} $gate_clock {
   }
   set target [dict get $targets $clock_port]
   set mean $before
-  set step 0.0
+  # A buffer and its wire add about 28 ps in the engine's tree, so a gate less than half that early is left alone
+  set step $balance_step
   set count 0
   while { $count < $balance_limit } {
     set early [expr { $target - $mean }]
-    if { $early <= 0 || ($step > 0 && $early < $step / 2.0) } {
+    if { $early < $step / 2.0 } {
       break
     }
     set clock_pin [get_pins "[$gate getName]/CLK"]
