@@ -86,3 +86,12 @@ inserted 1,830 hold buffers (2,812 endpoints inside the margin), which left 5,55
 router's first pass read 647,239 markers at 30% and held 22 GB, and the round was stopped. It gave no database.
 The stage now can route every signal net again from a new global route (``ECO_REROUTE_ALL``), which the lane's
 round uses with a hold margin of 10 ps.
+
+The round that routes every signal net again (``ECO_REROUTE_ALL=1``, hold margin 10 ps, 6 threads) inserted
+98 buffers for slew, resized 10 cells for setup and inserted 161 hold buffers (1,147 nets changed). A new
+global route of all 59,229 nets (457,431 um, after extra iterations against overflow) and the router, which
+went from 15,887 markers after its first pass to 2,084 and then 0, gave a routed database and GDS. On its own
+extraction, though, the round ended at setup -209.0 ps and hold -44.5 ps, against -7.3 ps and -22.8 ps before
+it, so the new global route made the timing worse than the flow's own and the round is not used: sign-off,
+the views and the engine keep the lane's base database. Why the new route is slower was not found in this
+pass.

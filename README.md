@@ -14,10 +14,13 @@ The design is not signed off. The lane has been routed, streamed to GDS and put 
 (run lane-routed-2, commit f1c1d43): 24 checks pass, among them lvs, drc, rtl, gatesim, ir and the
 utilization goal, and three stay open with their figures in tb/pending: slack (setup -4.3 ps, hold -22.7 ps on
 three scan paths), electrical (68 pins over the slew limit) and clocks (port skew and one leaf's clock slew).
-The engine has no GDS and no sign-off run yet: its third pass stalled in detailed routing at 64 markers, 58 of
+The engine has no GDS and no sign-off run yet. Its third pass stalled in detailed routing at 64 markers, 58 of
 them at lane pins that its lane views, written from an older lane database, still had at their old places
-(run engine-pass-3). Its fourth pass, from synthesis with the views of lane-routed-2 and the top's own pins
-kept off its straps, had not finished at this commit. The RTL is frozen (see the specification, RTL freeze).
+(run engine-pass-3). Its fourth pass, on the views of lane-routed-2, balanced the top's clock tree to the lane's
+latest register rather than to its port registers and missed hold on every lane output by up to 81 ps
+(engine-pass-4); the lane's views now give the port registers' latency, and the fifth pass, from the tree,
+reached hold -33.0 ps and setup -86.3 ps after the tree and was in global routing at this commit
+(engine-pass-5). The RTL is frozen (see the specification, RTL freeze).
 The top's own logic is 23% over its sign-off cell ceiling.
 
 ## Targets and results
@@ -36,7 +39,7 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | Outline | 2:1, channels at most 10 um | 497.88 x 248.94 um (0.124 mm2), 4.86 um channels | engine-first-pass |
 | Setup, lane, 909 ps | met in every mode, SS to FF | -4.3 ps at SS, 19 endpoints from `rst_n` into the BIST fail address (miss) | lane-routed-2 |
 | Hold, lane | met in every mode | -22.7 ps at FF, 3 scan paths between collars (miss) | lane-routed-2 |
-| Setup, engine | met in func and mbist | +19.9 ps after placement (flow mode); sign-off not yet run | engine-pass-2 |
+| Setup, engine | met in func and mbist | +20.7 ps after placement (engine-pass-3), -86.3 ps after the tree (engine-pass-5), flow mode; sign-off not yet run | engine-pass-3, engine-pass-5 |
 | SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
 | Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
 | Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
@@ -85,9 +88,10 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 
 Every miss stands in tb/pending with its figure and run. The RTL was frozen at commit e1e5e1d, after the lane's
 sign-off matched its netlist to it; the open reasons for a later change are the AXI valid signals in the first
-cycle of reset (row axi_reset_valid) and the top's cell count (row engine:size). The lane's remaining misses
-are being taken on by an ECO round on its routed database (`make lane-eco`, every signal net routed again; the
-incremental round read 647,239 router markers and was stopped, runs/lane-routed-2.rst); its clock tree misses
-need the tree again. The engine's routing, GDS, sign-off, flat timing and the project's own checks on its final
-databases wait for its fourth pass (row routing_incomplete). The four-state check's self-test fails for each
-reset left out, `hresetn` included.
+cycle of reset (row axi_reset_valid) and the top's cell count (row engine:size). The lane's slack and slew
+misses wait for an ECO round that keeps its timing: the incremental round (`make lane-eco`) read 647,239 router
+markers, and the round that routes every net again routed clean but ended 209 ps short of setup on its own
+extraction, so neither is used (runs/lane-routed-2.rst); its clock tree misses need the tree again. The
+engine's routing, GDS, sign-off, flat timing and the project's own checks on its final databases wait for its
+fifth pass (row routing_incomplete). The four-state check's self-test fails for each reset left out, `hresetn`
+included.
