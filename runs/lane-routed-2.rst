@@ -93,5 +93,8 @@ global route of all 59,229 nets (457,431 um, after extra iterations against over
 went from 15,887 markers after its first pass to 2,084 and then 0, gave a routed database and GDS. On its own
 extraction, though, the round ended at setup -209.0 ps and hold -44.5 ps, against -7.3 ps and -22.8 ps before
 it, so the new global route made the timing worse than the flow's own and the round is not used: sign-off,
-the views and the engine keep the lane's base database. Why the new route is slower was not found in this
-pass.
+the views and the engine keep the lane's base database. ``signoff run --only slack,electrical,clocks`` on that
+database (a copy of the lane's configuration naming it) agreed: setup -209.0 ps at SS on 32 endpoints
+(``u_fetch/_4708_/QN`` into ``u_banks/u_sram1/u_macro/wd_in[16]``), hold -48.4 ps at FF on 24, and 170 pins
+over the slew limit at SS with the worst at 1.0 ns, on the banks' write data. The new route stretched the nets
+into the SRAMs; why was not found in this pass.
