@@ -27,7 +27,7 @@ lane-routed-2 (sign-off)          f1c1d43     GDS, sign-off   -4.3       -37    
 engine-pass-2                     7e4fa92     detailed route  +19.9 *    0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 engine-pass-3                     e1e5e1d     detailed route  -378.5 *   -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
 engine-pass-4                     e1e5e1d     global route    -100.5 *   -4,896 *   -80.8 *    0         n/a    55,364 top cells, 8,231 hold buffers
-engine-pass-5                     e1e5e1d     clock tree      -86.3 *    -4,877 *   -33.0 *    n/a       n/a    55,364 top cells, 12,733 hold buffers
+engine-pass-5                     e1e5e1d     tree, stopped   -86.3 *    -4,877 *   -33.0 *    n/a       n/a    55,364 top cells, 12,733 hold buffers
 ================================  ==========  ==============  ==========  =========  =========  ========  =====  ==========================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -46,7 +46,7 @@ count of the kit's deck on the GDS (the router itself left none).
 Records of the runs that decided something:
 
 - `engine-pass-5.rst`: with the port registers' latency in the lane's views the top's hold after the tree
-  went from -80.8 to -33.0 ps; the pass was still running.
+  went from -80.8 to -33.0 ps, but the hold repair hit its buffer limit (RSZ-0060) and stopped the pass.
 - `engine-pass-4.rst`: the top balanced its tree to the lane's latest register, not to its port registers,
   and missed hold on every path out of a lane; the lane's views now give the port registers' latency.
 - `engine-pass-3.rst`: the engine read lane views with the old pins and stalled at 64 markers in detailed

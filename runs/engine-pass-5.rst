@@ -1,5 +1,5 @@
-Engine: fifth pass, from the clock tree (in progress)
-=====================================================
+Engine: fifth pass, stopped at the clock tree
+=============================================
 
 The engine's fourth pass was taken up again at its clock tree with ``make engine-final NUM_CORES=12`` (run
 engine-pass-5): its synthesis, floorplan and placement stood (their inputs were unchanged), and the lane's views
@@ -30,5 +30,13 @@ Worst hold endpoint            ``innovation_data[165]$_DFF_P_/D``    ``u_collect
 
 The top's registers now sit about 125 ps earlier, level with the lanes' port registers, and the worst hold
 miss has moved from the lanes' outputs to scan inputs inside the top. The setup miss is still at the AXI write
-engine's entry clock gate. The pass went on into global routing; its routing, GDS and sign-off had not been
-reached when this record was written.
+engine's entry clock gate. The hold repair then stopped the stage with an error after its 12,733rd buffer::
+
+    [INFO RSZ-0032] Inserted 12733 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+    Error: cts.tcl, 90 RSZ-0060
+
+so the pass wrote no tree database and reached neither routing, GDS nor sign-off. Most of the 8,449 hold
+endpoints are scan inputs of the top's registers, between branches of the gated and free trees, where the
+repair adds one buffer at a time; the next pass needs those branches closer (or the chains stitched within a
+branch) before the repair, not a higher buffer limit.

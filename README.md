@@ -19,8 +19,8 @@ them at lane pins that its lane views, written from an older lane database, stil
 (run engine-pass-3). Its fourth pass, on the views of lane-routed-2, balanced the top's clock tree to the lane's
 latest register rather than to its port registers and missed hold on every lane output by up to 81 ps
 (engine-pass-4); the lane's views now give the port registers' latency, and the fifth pass, from the tree,
-reached hold -33.0 ps and setup -86.3 ps after the tree and was in global routing at this commit
-(engine-pass-5). The RTL is frozen (see the specification, RTL freeze).
+reached hold -33.0 ps and setup -86.3 ps, but its hold repair stopped at the buffer limit after 12,733 buffers
+on scan inputs between the top's gated and free clock branches (engine-pass-5). The RTL is frozen (see the specification, RTL freeze).
 The top's own logic is 23% over its sign-off cell ceiling.
 
 ## Targets and results
@@ -92,6 +92,6 @@ cycle of reset (row axi_reset_valid) and the top's cell count (row engine:size).
 misses wait for an ECO round that keeps its timing: the incremental round (`make lane-eco`) read 647,239 router
 markers, and the round that routes every net again routed clean but ended 209 ps short of setup on its own
 extraction, so neither is used (runs/lane-routed-2.rst); its clock tree misses need the tree again. The
-engine's routing, GDS, sign-off, flat timing and the project's own checks on its final databases wait for its
-fifth pass (row routing_incomplete). The four-state check's self-test fails for each reset left out, `hresetn`
+engine's routing, GDS, sign-off, flat timing and the project's own checks on its final databases wait for a pass whose tree
+keeps the scan inputs' hold within the repair's reach (row routing_incomplete). The four-state check's self-test fails for each reset left out, `hresetn`
 included.
