@@ -9,26 +9,26 @@ Runs before lane-resized-2 read the functional SDC; from it on the flow reads th
 where the scan controls are free, so a setup figure there can include ``scan_en`` paths at 909 ps that sign-off
 times at 5 ns.
 
-================================  ==========  ==============  ==========  =========  =========  ========  =====  ==========================
-Run                               Commit      Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area
-================================  ==========  ==============  ==========  =========  =========  ========  =====  ==========================
-lane-first-synthesis              595e71e     detailed place  -82.3       not read   +35.0      n/a       n/a    53,934 cells, 76.8% util
-lane-clock-tree                   595e71e     clock tree      -28.3       -113.3     +10.0      n/a       n/a    59,995 cells (5,870 hold)
-datapath-timing (datapath alone)  595e71e     detailed place  +32.5       0          not run    n/a       n/a    38,428 cells
-engine-first-placement            595e71e     global place    stopped     stopped    not run    n/a       n/a    74,279 cells, 153% util
-lane-resized-1                    92c7cf1     global route    +0.1       0          +10.0      0         n/a    53,934 cells, 55.9% util
-lane-resized-2                    2305d49     detailed route  -5.8       -9.6       -133.6     0         n/a    59% util at global route
-lane-resized-3                    b35770f     see below       -18.2      -34.7      -35.6      0         n/a    58.2% util at global route
-engine-first-pass                 928ff9e     global route    -329.0 *   -69,695 *  not read   0         n/a    55,276 top cells, 88% of die
-top-timing (placed, own run)      513b9db     detailed place  -284.4     -63,655    not read   n/a       n/a    55,191 top cells
-top-timing-2 (placed, own run)    400db4e*    detailed place  -482.5     -28,600    not read   n/a       n/a    55,281 top cells
-lane-routed-1 (sign-off)          b35770f     GDS, sign-off   -47.7      -707       -32.0      0         5      60,194 cells, 58.16% util
-lane-routed-2 (sign-off)          f1c1d43     GDS, sign-off   -4.3       -37        -22.7      0         0      57.61% util
-engine-pass-2                     7e4fa92     detailed route  +19.9 *    0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
-engine-pass-3                     e1e5e1d     detailed route  -378.5 *   -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
-engine-pass-4                     e1e5e1d     global route    -100.5 *   -4,896 *   -80.8 *    0         n/a    55,364 top cells, 8,231 hold buffers
-engine-pass-5                     e1e5e1d     tree, stopped   -86.3 *    -4,877 *   -33.0 *    n/a       n/a    55,364 top cells, 12,733 hold buffers
-================================  ==========  ==============  ==========  =========  =========  ========  =====  ==========================
+================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
+Run                               Commit    Stage reached   WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC     Area
+================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
+lane-first-synthesis              595e71e   detailed place  -82.3     not read   +35.0      n/a       n/a     53,934 cells, 76.8% util
+lane-clock-tree                   595e71e   clock tree      -28.3     -113.3     +10.0      n/a       n/a     59,995 cells (5,870 hold)
+datapath-timing (datapath alone)  595e71e   detailed place  +32.5     0          not run    n/a       n/a     38,428 cells
+engine-first-placement            595e71e   global place    stopped   stopped    not run    n/a       n/a     74,279 cells, 153% util
+lane-resized-1                    92c7cf1   global route    +0.1      0          +10.0      0         n/a     53,934 cells, 55.9% util
+lane-resized-2                    2305d49   detailed route  -5.8      -9.6       -133.6     0         n/a     59% util at global route
+lane-resized-3                    b35770f   see below       -18.2     -34.7      -35.6      0         n/a     58.2% util at global route
+engine-first-pass                 928ff9e   global route    -329.0 *  -69,695 *  not read   0         n/a     55,276 top cells, 88% of die
+top-timing (placed, own run)      513b9db   detailed place  -284.4    -63,655    not read   n/a       n/a     55,191 top cells
+top-timing-2 (placed, own run)    400db4e*  detailed place  -482.5    -28,600    not read   n/a       n/a     55,281 top cells
+lane-routed-1 (sign-off)          b35770f   GDS, sign-off   -47.7     -707       -32.0      0         5       60,194 cells, 58.16% util
+lane-routed-2 (sign-off)          f1c1d43   GDS, sign-off   -4.3      -37        -22.7      0         0       57.61% util
+engine-pass-2                     7e4fa92   detailed route  +19.9 *   0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
+engine-pass-3                     e1e5e1d   detailed route  -378.5 *  -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
+engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *   -80.8 *    0         n/a     55,364 top cells, 8,231 hold buffers
+engine-pass-5                     e1e5e1d   tree, stopped   -86.3 *   -4,877 *   -33.0 *    n/a       n/a     55,364 top cells, 12,733 hold buffers
+================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
 The row marked 400db4e* placed an intermediate state of that commit's RTL (run-parameter copies without the
