@@ -172,4 +172,36 @@ puts -nonewline $handle $text
 close $handle
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $results/bce_lane.lef
+  # Each occupied layer's obstruction is the bounding box of its shapes, so it moved with the routing and the fill
+  # (0.031 um off the lane's south edge when routed, 0.247 um when placed). Set to the lane's outline, the abstract
+  # depends on the pins alone, and a top placed against the clock tree stage's abstract keeps the routed lane's.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set outline [format "RECT  %s %s %s %s ;" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    expr { double($value) / $dbu }
+  }]]
+  set handle [open $results/bce_lane.lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set in_obs 0
+  set rects 0
+  set rewritten {}
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obs 1
+    } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
+      set in_obs 0
+    } elseif { $in_obs && [regexp {^(\s*)RECT\s} $line -> indent] } {
+      set line "$indent$outline"
+      incr rects
+    }
+    lappend rewritten $line
+  }
+  if { $rects == 0 } {
+    error "timing view: no obstruction in bce_lane.lef"
+  }
+  set handle [open $results/bce_lane.lef w]
+  puts -nonewline $handle [join $rewritten "\n"]
+  close $handle
+  puts "timing view: $rects obstructions set to the outline $outline"
 }
