@@ -8,21 +8,21 @@ build/handoff/. Ports, registers and the outcome of every race are specified in 
 Views
 -----
 
-================================ =========================================================================
-File                             Contents
-================================ =========================================================================
-engine/bce_engine.gds            layout with the four lanes merged in
-engine/bce_engine.lef            abstract, pins on M4 to M7, supply straps on M8 and M9
-engine/bce_engine.v              final netlist, the lanes as instances of ``bce_lane``
-engine/bce_engine.spef           extracted parasitics of the top level
-engine/engine_*.sdc              constraints of each mode (``engine.sdc`` holds the common part)
-engine/scan_chains.txt           the top's scan segments, flop by flop
-lane/bce_lane.gds                layout of the partition
-lane/bce_lane.lef                abstract of the partition
-lane/bce_lane_{slow,fast,typical}.lib   timing models, each written in a session with that corner alone
-lane/bce_lane.v, bce_lane.spef   netlist and parasitics of the partition, for flat timing
-lane/scan_chains.txt             the lane's eight scan segments
-================================ =========================================================================
+======================================== =========================================================================
+File                                     Contents
+======================================== =========================================================================
+engine/bce_engine.gds                    layout with the four lanes merged in
+engine/bce_engine.lef                    abstract, pins on M4 to M7, supply straps on M8 and M9
+engine/bce_engine.v                      final netlist, the lanes as instances of ``bce_lane``
+engine/bce_engine.spef                   extracted parasitics of the top level
+engine/engine_*.sdc                      constraints of each mode (``engine.sdc`` holds the common part)
+engine/scan_chains.txt                   the top's scan segments, flop by flop
+lane/bce_lane.gds                        layout of the partition
+lane/bce_lane.lef                        abstract of the partition, M1 to M6 obstructed over the whole outline
+lane/bce_lane_{slow,fast,typical}.lib    timing models, each written in a session with that corner alone
+lane/bce_lane.v, bce_lane.spef           netlist and parasitics of the partition, for flat timing
+lane/scan_chains.txt                     the lane's eight scan segments
+======================================== =========================================================================
 
 The lane's timing models come from the view mode of its constraints: the functional clock with every test
 control free and without uncertainty, derates or a driving cell, since the level above applies those. They
