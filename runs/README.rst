@@ -1,9 +1,9 @@
 Runs
 ====
 
-Every run is on this machine with NUM_CORES = 8, from the commit named in the table. Setup is at the slow
-corner (SS, 0.63 V, 100 C) with the 5% derates, 10% on the SRAMs and the specification's uncertainty, on the
-parasitics of the stage reached (placement or global-route estimates, extracted after detailed routing).
+Every run is on this machine, from the commit named in the table, with NUM_CORES = 8 unless its record names
+another thread count. Setup is at the slow corner (SS, 0.63 V, 100 C) with the 5% derates, 10% on the SRAMs
+and the specification's uncertainty, on the parasitics of the stage reached (placement or global-route estimates, extracted after detailed routing).
 Hold is the flow's own repair result over both corners, with its 10 ps margin, unless the row says otherwise.
 Runs before lane-resized-2 read the functional SDC; from it on the flow reads the flow mode of the constraints,
 where the scan controls are free, so a setup figure there can include ``scan_en`` paths at 909 ps that sign-off
