@@ -24,11 +24,13 @@ top-timing (placed, own run)      513b9db   detailed place  -284.4    -63,655   
 top-timing-2 (placed, own run)    400db4e*  detailed place  -482.5    -28,600    not read   n/a       n/a     55,281 top cells
 lane-routed-1 (sign-off)          b35770f   GDS, sign-off   -47.7     -707       -32.0      0         5       60,194 cells, 58.16% util
 lane-routed-2 (sign-off)          f1c1d43   GDS, sign-off   -4.3      -37        -22.7      0         0       57.61% util
+lane-routed-3 (sign-off)          a674917   GDS, sign-off   -2.1      -2.6       +0.3       0         0       57.63% util, pins 0.095 um off straps
 engine-pass-2                     7e4fa92   detailed route  +19.9 *   0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 engine-pass-3                     e1e5e1d   detailed route  -378.5 *  -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
 engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *   -80.8 *    0         n/a     55,364 top cells, 8,231 hold buffers
 engine-pass-5                     e1e5e1d   tree, stopped   -86.3 *   -4,877 *   -33.0 *    n/a       n/a     55,364 top cells, 12,733 hold buffers
 engine-pass-6                     9f28fcf   detailed route  -56.0 *   -5,944 *   -40.5 **   0         18 ***  55,364 top cells, 10,326 hold buffers
+engine-pass-7                     bfa85c3   detailed route  -43.4 *   -135 *     not read   0         n/a     lane views of lane-routed-3's clock tree stage
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -43,10 +45,17 @@ stopped during the repair after global routing. In the engine-pass-3 row, * is a
 hold repair at global route with its margin, and *** the router's markers when it stalled, on the lane pins of
 lane-routed-1 that its views carried. In the engine-pass-2 row, * is after detailed placement, ** the flow's hold repair at global route with its
 margin, and *** the router's markers after its fifth iteration, all on the lanes' M6 pins.
-The lane-routed-1 and lane-routed-2 rows are sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
+In the engine-pass-7 row, * is the setup repair at global route (flow mode); its detailed routing was still
+running when this table was written.
+The lane-routed-1, lane-routed-2 and lane-routed-3 rows are sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
 count of the kit's deck on the GDS (the router itself left none).
 
 Records of the runs that decided something:
+
+- `lane-routed-3.rst`: the lane with its pins clear of the wide straps; 24 sign-off checks pass, hold is met,
+  and rtl fails on eight synthesised registers that it paired with the RTL in lane-routed-2 but not here.
+- `engine-pass-7.rst`: the engine from its floorplan on that lane's abstract, started from the lane's clock
+  tree stage; the lane's clock latency reads 256 ps on estimates and 329 ps extracted.
 
 - `engine-clock-taps.rst`: the top's gated and free registers shared almost no clock path, so the derates
   made thousands of hold misses; the clock gates now go onto the register tree and the lanes back on at their
