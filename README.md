@@ -11,22 +11,17 @@ times under the top.
 ![The engine after placement: four lanes around the spine, the spine's four SRAMs in two columns](runs/engine_placed.png)
 
 The design is not signed off. The lane has been routed, streamed to GDS and put through a full `signoff run`
-(run lane-routed-2, commit f1c1d43): 24 checks pass, among them lvs, drc, rtl, gatesim, ir and the
-utilization goal, and three stay open with their figures in tb/pending: slack (setup -4.3 ps, hold -22.7 ps on
-three scan paths), electrical (68 pins over the slew limit) and clocks (port skew and one leaf's clock slew).
-The engine has no GDS and no sign-off run yet. Its third pass stalled in detailed routing at 64 markers, 58 of
-them at lane pins that its lane views, written from an older lane database, still had at their old places
-(run engine-pass-3). Its fourth pass, on the views of lane-routed-2, balanced the top's clock tree to the lane's
-latest register rather than to its port registers and missed hold on every lane output by up to 81 ps
-(engine-pass-4); the lane's views now give the port registers' latency, and the fifth pass, from the tree,
-reached hold -33.0 ps and setup -86.3 ps, but its hold repair stopped at the buffer limit after 12,733 buffers
-on scan inputs between the top's gated and free clock branches (engine-pass-5). Those branches shared almost
-no clock path, so the clock gates now go onto the register tree and the lanes back on at their latency after
-the tree (runs/engine-clock-taps.rst); with that the sixth pass met hold after the tree with 10,326 buffers,
-routed globally with no overflow, and stalled in detailed routing at 18 markers, 16 of them at lane pins that
-stand 0.049 um from the lane's own M6 straps where a wide strap asks for 0.072 um (engine-pass-6). Both levels'
-pin keep-outs now use that spacing, so the lane and then the engine are to be placed and routed again, and the
-lane's figures below are those of lane-routed-2 with its old pin places. The RTL is frozen (see the specification, RTL freeze).
+(run lane-routed-3, commit a674917): 24 checks pass, among them lvs, drc, equiv, gatesim, ir and the
+utilization goal; hold is met, and slack (setup -2.1 ps on two endpoints), electrical (53 pins over the slew
+limit) and clocks (port skew and clock slew) stay open with their figures in tb/pending. Its rtl check fails:
+eight unnamed synthesised registers found no partner in the RTL, although the same synthesised netlist passed
+rtl in lane-routed-2 and equiv proves the final netlist equal to it (row lane:rtl).
+The engine has no GDS and no sign-off run yet. Its earlier passes are recorded in runs/: the top's clock tree
+now takes its clock gates onto the register tree and the lanes back on at their latency
+(runs/engine-clock-taps.rst), and the sixth pass stalled in detailed routing on lane pins that stood 0.049 um
+from the lane's wide M6 straps (engine-pass-6). With both levels' pin keep-outs corrected, the seventh pass
+(engine-pass-7) routed globally with no overflow and setup -43.4 ps at a clock gate enable (flow mode); its
+detailed routing had not finished when this was written. The RTL is frozen (see the specification, RTL freeze).
 The top's own logic is 23% over its sign-off cell ceiling.
 
 ## Targets and results
@@ -41,17 +36,17 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | `signoff ... --only mutants` (commit 76ead98); lane-routed-1 |
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
 | Top's own cells | 15,000 (estimate), ceiling 45,000 | 55,191 after synthesis (miss) | runs/top-size-and-timing.rst |
-| Lane utilization | at least 56%, within two points | 57.61% on the routed lane | lane-routed-2 |
+| Lane utilization | at least 56%, within two points | 57.63% on the routed lane | lane-routed-3 |
 | Outline | 2:1, channels at most 10 um | 497.88 x 248.94 um (0.124 mm2), 4.86 um channels | engine-first-pass |
-| Setup, lane, 909 ps | met in every mode, SS to FF | -4.3 ps at SS, 19 endpoints from `rst_n` into the BIST fail address (miss) | lane-routed-2 |
-| Hold, lane | met in every mode | -22.7 ps at FF, 3 scan paths between collars (miss) | lane-routed-2 |
+| Setup, lane, 909 ps | met in every mode, SS to FF | -2.1 ps at SS, 2 endpoints from `rst_n` into `u_control/admit_timer[0]` (miss) | lane-routed-3 |
+| Hold, lane | met in every mode | +0.3 ps (met) | lane-routed-3 |
 | Setup, engine | met in func and mbist | +20.7 ps after placement (engine-pass-3), -56.0 ps at global route (engine-pass-6), flow mode; sign-off not yet run | engine-pass-3, engine-pass-6 |
 | SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
 | Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
 | Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
-| Static IR drop | engine 2.0%, lane 0.4% | lane 0.32% (VDD) at the workload, 0.34% at the BIST load; engine not yet run | lane-routed-2 |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 0.253% (VDD) at the workload; engine not yet run | lane-routed-3 |
 | BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, RTL top with placed lane netlist | signoff/bist_netlist.sh |
-| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine not yet routed; ASAP7 has no antenna rules | lane-routed-2 |
+| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine not yet routed; ASAP7 has no antenna rules | lane-routed-3 |
 
 ## Layout of the repository
 
@@ -99,6 +94,6 @@ misses wait for an ECO round that keeps its timing: the incremental round (`make
 markers, and the round that routes every net again routed clean but ended 209 ps short of setup on its own
 extraction, so neither is used (runs/lane-routed-2.rst); its clock tree misses need the tree again. The
 engine's GDS, sign-off, flat timing and the project's own checks on its final databases wait for a routed
-engine on the lane with its pins moved (row routing_incomplete). Its route stage repairs no hold at global route, so the routed
+engine: engine-pass-7, on the lane of lane-routed-3, was still in detailed routing (row routing_incomplete). Its route stage repairs no hold at global route, so the routed
 engine's hold is left to the ECO stage (`make engine-eco`). The four-state check's self-test fails for each reset left out, `hresetn`
 included.
