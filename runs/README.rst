@@ -53,7 +53,7 @@ count of the kit's deck on the GDS (the router itself left none).
 Records of the runs that decided something:
 
 - `lane-routed-3.rst`: the lane with its pins clear of the wide straps; 24 sign-off checks pass, hold is met,
-  and rtl fails on eight synthesised registers that it paired with the RTL in lane-routed-2 but not here.
+  and rtl failed in the full run but passes run alone on the same database.
 - `engine-pass-7.rst`: the engine from its floorplan on that lane's abstract, started from the lane's clock
   tree stage; the lane's clock latency reads 256 ps on estimates and 329 ps extracted.
 

@@ -73,10 +73,23 @@ The rtl failure
 The synthesised netlist is the same file as lane-routed-2's, on which rtl passed with the same configuration,
 the same RTL and the same signoff version, and equiv proves this pass's final netlist equal to that synthesised
 netlist register by register (6 of 6 items). The unpartnered registers are unnamed flip-flops that synthesis
-made (``u_drain._2413_`` is a ``DFFHQNx1`` in both final netlists). So the rtl check paired the same
-synthesised registers with the RTL in one layout and not in the other. Whether the same check on
-lane-routed-2's database still passes is being read in a run of its own; its result is not part of this
-record yet.
+made (``u_drain._2413_`` is a ``DFFHQNx1`` in both final netlists).
+
+The check was then run alone, ``signoff run --only rtl`` with one core, on both databases:
+
+==========================  ==========================================================================
+Database                    rtl, run alone
+==========================  ==========================================================================
+lane-routed-2               passes, 7 of 7 items (342 s), from a copy of the lane's configuration that names
+                            that database; 29 of 24,043 points rest on random cycles
+lane-routed-3 (this one)    passes every comparison (317 s); 31 points rest on random cycles; the run
+                            fails only on the pending row, under which nothing then fails
+==========================  ==========================================================================
+
+So on this database rtl passes when it runs alone and failed inside the full run, which ran with three
+cores beside the engine's detailed routing on 14 threads. The full run's verdict stands as recorded. The
+difference between the two runs of the same check on the same files is taken as the tool's (a pending row
+starting 'tool:'); the next full run of the lane decides whether the row goes.
 
 Drop at the workload
 --------------------
