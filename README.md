@@ -14,7 +14,7 @@ The design is not signed off. The lane has been routed, streamed to GDS and put 
 (run lane-routed-3, commit a674917): 24 checks pass, among them lvs, drc, equiv, gatesim, ir and the
 utilization goal; hold is met, and slack (setup -2.1 ps on two endpoints), electrical (53 pins over the slew
 limit) and clocks (port skew and clock slew) stay open with their figures in tb/pending. Its rtl check failed inside the full
-run and passes when run alone on the same database (row lane:rtl, a 'tool:' row).
+run and passes when run alone on the same database (row lane:rtl, a 'tool:' row; the standalone run stands in for it).
 The engine has no GDS and no sign-off run yet. Its earlier passes are recorded in runs/: the top's clock tree
 now takes its clock gates onto the register tree and the lanes back on at their latency
 (runs/engine-clock-taps.rst), and the sixth pass stalled in detailed routing on lane pins that stood 0.049 um
