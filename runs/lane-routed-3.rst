@@ -91,9 +91,19 @@ cores beside the engine's detailed routing on 14 threads. The full run's verdict
 difference between the two runs of the same check on the same files is taken as the tool's (a pending row
 starting 'tool:'); the next full run of the lane decides whether the row goes.
 
-Drop at the workload
---------------------
+Power and drop at the two loads
+-------------------------------
 
-From the full run above (the bench's workload, TT): 56.3 mW, and a static drop of 0.253% on VDD (at
-``clkbuf_leaf_12_clk_regs``, x = 88.83 um) and 0.252% on VSS, against the lane's 0.4% (lane-routed-2: 0.324%
-and 0.279%).
+From the full run above (the bench's workload, TT) and from ``signoff run signoff/lane_bist.toml -j 2 --only
+power,ir`` (the BIST run of the bench between the figures it prints), on the same database:
+
+==============  ==========  ============  ============
+Load            Power       Drop on VDD   Drop on VSS
+==============  ==========  ============  ============
+workload        56.3 mW     0.253%        0.252%
+BIST            51.5 mW     0.266%        0.256%
+==============  ==========  ============  ============
+
+Both pass the lane's 0.4% (lane-routed-2: 0.324% and 0.342% on VDD). The worst points are clock buffers and a
+wire buffer beside the SRAMs' edge at x = 88 to 91 um (``clkbuf_leaf_12_clk_regs``,
+``u_banks/u_sram0/wire8443``).

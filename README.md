@@ -43,7 +43,7 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
 | Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
 | Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
-| Static IR drop | engine 2.0%, lane 0.4% | lane 0.253% (VDD) at the workload; engine not yet run | lane-routed-3 |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 0.253% (VDD) at the workload, 0.266% at the BIST load; engine not yet run | lane-routed-3 |
 | BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, RTL top with placed lane netlist | signoff/bist_netlist.sh |
 | DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine not yet routed; ASAP7 has no antenna rules | lane-routed-3 |
 
