@@ -181,7 +181,11 @@ $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/stamps/synth.hash | $(LANE_VIEW_FILE
 	$(call flow_orfs,engine) synth
 	touch $@
 
+# The floorplan starts from 1_synth.odb, which holds the LEF library as synthesis read it, lane abstract included.
+# It is written again from the same netlist first, or a new lane abstract never reaches the top: engine-pass-7
+# was placed and routed on the old lane pins that way.
 $(ENGINE_BUILD)/floorplan.done: $(ENGINE_BUILD)/synth.done $(ENGINE_BUILD)/stamps/floorplan.hash
+	$(call flow_orfs,engine) do-1_synth
 	$(call flow_orfs,engine) do-floorplan
 	touch $@
 

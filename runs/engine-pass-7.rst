@@ -6,8 +6,9 @@ NUM_CORES=14`` (commit bfa85c3), on pass 4's synthesis, with the pin keep-outs o
 It started while the lane of lane-routed-3 was still being routed, from that lane's views of its clock tree
 stage: the abstract, whose obstructions now cover the lane's whole outline (commit bfa85c3), and the three
 timing models with placement estimates. The abstract written again from the routed lane is byte for byte the
-same (``cmp``), so the floorplan, placement and routing stand on the routed lane's abstract. The timing models
-differ; see the lane's clock latency below.
+same (``cmp``). The floorplan, though, did not read that abstract: it kept the lane master of the top's
+synthesis (see the last section), so this pass stands on lane-routed-2's pins and is void. The timing models
+differ between the two stages; see the lane's clock latency below.
 
 Placement and clock tree
 ------------------------
@@ -60,3 +61,28 @@ So the flow's clock wire estimate (``set_wire_rc -clock`` on M5) reads about 22%
 lane's tree. The top's tree is estimated the same way, so this pass balanced an estimated top against an
 estimated lane, where engine-pass-6 had balanced its estimated top against the extracted lane. How the two
 trees' errors compare after routing is read from the routed engine's extraction.
+
+Detailed routing, and why the pass is void
+------------------------------------------
+
+The router (14 threads, the first two hours beside the lane's sign-off) went from 20,365 markers after its
+first pass to 2,285, 1,278, 33, 19 and then 18, where it stayed for two iterations, in about 3 h 20 min::
+
+    violation type: Metal Spacing
+        srcs: net:drain_data\[104\] net:VDD
+        bbox = (199.3530, 139.0230) - (199.4220, 139.0720) on Layer M6
+
+Sixteen of the 18 are the same M6 spacings between lane pins and the lane's VDD straps, at the same places, as
+in engine-pass-6, although the lane's abstract has ``drain_data[40]`` at y = 12.288 to 12.320 um and no longer
+at 12.160 to 12.192 um. The engine's floorplan database held the old pin: read back, the ``bce_lane`` master in
+this pass's ``2_1_floorplan.odb`` had ``drain_data[40]`` at y = 12.160 um. The floorplan step starts from
+``1_synth.odb``, which holds the LEF library as it was read when synthesis last ran (pass 4's, on the lane
+views of lane-routed-2), and the flow ran the floorplan step again without writing that database again. So
+this pass was placed and routed on lane-routed-2's pins, which no longer match lane-routed-3's layout at every
+moved pin, and it was stopped in its stubborn-tile iterations. It has no routed database, no GDS and no
+sign-off.
+
+The engine's floorplan rule now writes ``1_synth.odb`` again from the same netlist before the floorplan
+(``do-1_synth`` in flow/flow.mk). Read back after that, the next pass's ``2_1_floorplan.odb`` has
+``drain_data[40]`` at y = 12.288 um. engine-pass-6, and possibly engine-pass-3, whose markers stood at lane
+pins that its views no longer had, were built the same way.

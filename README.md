@@ -18,9 +18,11 @@ run and passes when run alone on the same database (row lane:rtl, a 'tool:' row;
 The engine has no GDS and no sign-off run yet. Its earlier passes are recorded in runs/: the top's clock tree
 now takes its clock gates onto the register tree and the lanes back on at their latency
 (runs/engine-clock-taps.rst), and the sixth pass stalled in detailed routing on lane pins that stood 0.049 um
-from the lane's wide M6 straps (engine-pass-6). With both levels' pin keep-outs corrected, the seventh pass
-(engine-pass-7) routed globally with no overflow and setup -43.4 ps at a clock gate enable (flow mode); its
-detailed routing had not finished when this was written. The RTL is frozen (see the specification, RTL freeze).
+from the lane's wide M6 straps (engine-pass-6). The seventh pass (engine-pass-7)
+routed globally with no overflow and setup -43.4 ps at a clock gate enable (flow mode), but stalled at the same
+16 lane-pin markers: the engine's floorplan had kept the lane master that the top's synthesis read, with
+lane-routed-2's pins. The floorplan rule now writes that database again, and the eighth pass is placed on
+lane-routed-3's pins. The RTL is frozen (see the specification, RTL freeze).
 The top's own logic is 23% over its sign-off cell ceiling.
 
 ## Targets and results
@@ -93,6 +95,6 @@ misses wait for an ECO round that keeps its timing: the incremental round (`make
 markers, and the round that routes every net again routed clean but ended 209 ps short of setup on its own
 extraction, so neither is used (runs/lane-routed-2.rst); its clock tree misses need the tree again. The
 engine's GDS, sign-off, flat timing and the project's own checks on its final databases wait for a routed
-engine: engine-pass-7, on the lane of lane-routed-3, was still in detailed routing (row routing_incomplete). Its route stage repairs no hold at global route, so the routed
+engine: engine-pass-8, the first on lane-routed-3's pins, had not reached routing (row routing_incomplete). Its route stage repairs no hold at global route, so the routed
 engine's hold is left to the ECO stage (`make engine-eco`). The four-state check's self-test fails for each reset left out, `hresetn`
 included.
