@@ -10,5 +10,17 @@ y = 12.288 um, as the lane's abstract has it (engine-pass-7 had 12.160 um).
 Detailed placement ended with 61,220 instances at 87.1% of the die and setup +4.5 ps in the flow mode, on
 placement estimates (engine-pass-7: -24.7 ps on the clock tree stage's lane views).
 
-The pass was in its clock tree stage when this record was written; the tree, routing, GDS and sign-off are
-not part of it yet.
+From the tree stage's log, with the routed lane's latency of 328.6 ps in its slow view::
+
+    macro clocks: u_lane0/clk 224.7 ps against 230.9 ps after 0 more buffers
+    macro clocks: u_lane3/clk 218.7 ps against 230.9 ps after 0 more buffers
+    final |  ... |  -55.181 |    -4637.9 |      -81.0 |      2 | u_axi_write/g_out\[0\].u_entry_gate/gate/ENA
+    [INFO RSZ-0046] Found 6340 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 739 hold buffers.
+
+The repair after the tree ended at setup -55.2 ps on two endpoints, the AXI write entry clock gate's enable
+again, and at hold -48.3 ps (TNS -0.45 ns, from -42.9 ns before it) at ``u_axi_write/record_pending_read[2]``
+SI, short of its 10 ps margin; engine-pass-7 had met the margin with 10,434 buffers. Why this repair stopped
+so early has not been read yet. The pass was in global routing when this record was written; routing, GDS
+and sign-off are not part of it.
