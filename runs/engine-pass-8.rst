@@ -21,6 +21,8 @@ From the tree stage's log, with the routed lane's latency of 328.6 ps in its slo
 
 The repair after the tree ended at setup -55.2 ps on two endpoints, the AXI write entry clock gate's enable
 again, and at hold -48.3 ps (TNS -0.45 ns, from -42.9 ns before it) at ``u_axi_write/record_pending_read[2]``
-SI, short of its 10 ps margin; engine-pass-7 had met the margin with 10,434 buffers. Why this repair stopped
-so early has not been read yet. The pass was in global routing when this record was written; routing, GDS
+SI, short of its 10 ps margin. The 739 of RSZ-0032 is the last round's count only: the log's buffer column
+restarts four times, and its rounds add up to about 9,400 hold buffers (engine-pass-7: 10,434, margin met).
+The worst endpoint stayed at -48.3 ps through the last 6,000 iterations; why the repair could not move it has
+not been read yet. The pass was in global routing when this record was written; routing, GDS
 and sign-off are not part of it.
