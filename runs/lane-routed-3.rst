@@ -91,6 +91,17 @@ cores beside the engine's detailed routing on 14 threads. The full run's verdict
 difference between the two runs of the same check on the same files is taken as the tool's (a pending row
 starting 'tool:'); the next full run of the lane decides whether the row goes.
 
+The full run was repeated on the same database with ``signoff run signoff/lane.toml -j 2 --record`` in a folder
+of its own, again beside the engine's detailed routing (engine-pass-8). Its verdict::
+
+    SIGNOFF OPEN lane (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Every check and figure came out as in the first full run, rtl with the same 8 unpartnered registers. In both
+full runs the rtl folder holds a second read of the RTL (``read_slang-optimised``, read through
+``synth -run coarse:fine``) and ABC runs at a conflict limit of 100; the standalone runs read the RTL once
+and ran ABC at 3000. The row stays.
+
 Power and drop at the two loads
 -------------------------------
 
