@@ -15,6 +15,11 @@ flow_orfs = $(MAKE) --no-print-directory -C $(ORFS_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
+# Nets that share a name with an instance are renamed on the routed database before the final stage
+# (flow/common/unique_names.tcl): such a netlist stops Verilator, and its parasitics lose wiring in OpenSTA
+unique_names = $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/unique_names.tcl \
+	RUN_LOG_NAME_STEM=unique_names UNIQUE_NAMES_ODB=5_route.odb
+
 # Content stamps
 # ORFS goes by dates, so each stage also depends on a hash of what it reads. The stamp is rewritten only when the
 # hash changes, and then the stage is run again.
@@ -72,6 +77,7 @@ $(LANE_BUILD)/cts.done: $(LANE_BUILD)/place.done $(LANE_BUILD)/stamps/cts.hash
 # Lane routing and GDS
 $(LANE_BUILD)/route.done: $(LANE_BUILD)/cts.done
 	$(call flow_orfs,lane) do-route
+	$(call unique_names,lane)
 	touch $@
 
 $(LANE_BUILD)/finish.done: $(LANE_BUILD)/route.done
@@ -207,11 +213,16 @@ $(ENGINE_BUILD)/cts.done: $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/stamps/cts.
 # engine-pass-6, so the routed engine's hold is repaired by the ECO stage on extracted parasitics instead.
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done
 	$(call flow_orfs,engine) HOLD_SLACK_MARGIN=-1000 do-route
+	$(call unique_names,engine)
 	touch $@
+
+# The GDS merge takes the lane's layout from the routed lane that the abstract was written from; without it the
+# merge stops on the lane's LEF cell (engine-pass-8)
+ENGINE_GDS_ARGS = ADDITIONAL_GDS=$(LANE_VIEWS)/$(LANE_ABSTRACT_SOURCE).gds
 
 $(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/route.done
 	$(call flow_orfs,engine) do-finish
-	$(call flow_orfs,engine) do-gds
+	$(call flow_orfs,engine) $(ENGINE_GDS_ARGS) do-gds
 	touch $@
 
 # ECO round on the routed engine
@@ -234,7 +245,7 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/eco
 		RUN_LOG_NAME_STEM=eco ECO_INPUT=$(ENGINE_BASE)/6_final.odb ECO_SDC=$(ENGINE_ECO_SDC) \
 		ECO_SETUP=$(ENGINE_ECO_SETUP) ECO_OUTPUT=$(ENGINE_ECO)/6_1_fill.odb
 	$(call flow_orfs,engine) FLOW_VARIANT=eco do-6_final.sdc do-6_report
-	$(call flow_orfs,engine) FLOW_VARIANT=eco do-gds
+	$(call flow_orfs,engine) FLOW_VARIANT=eco $(ENGINE_GDS_ARGS) do-gds
 	touch $@
 
 .PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-eco

@@ -66,6 +66,12 @@ for mode in func shift capture mbist; do
       grep -m 5 "\.sdc line .*not found" "$work/${mode}_$corner.log"
       failed=1
     fi
+    # A parasitics line that names a pin or node the design lacks leaves that net's wiring partly unread
+    if grep -q "\.spef line .*not found\|STA-1652" "$work/${mode}_$corner.log"; then
+      echo "$mode $corner FAIL: $(grep -c 'STA-1652' "$work/${mode}_$corner.log") parasitics lines name pins or nodes that the flat design lacks (the reader prints at most 1000)"
+      grep -m 5 "\.spef line .*not found" "$work/${mode}_$corner.log"
+      failed=1
+    fi
   done
 done
 if [ "$failed" -ne 0 ]; then
