@@ -138,6 +138,23 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan segments and clock domains, open while their clock is low"
 
+# AXI4 fields that the interface fixes: 16-byte aligned addresses, INCR bursts of 16-byte beats, bursts of at
+# most 32 beats and two transaction IDs on each channel; a partial call write keeps at least its first byte
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arburst",
+         "m_axi_arid[1]", "m_axi_arid[2]", "m_axi_arid[3]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_arsize", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]",
+         "m_axi_awburst", "m_axi_awid[1]", "m_axi_awid[2]", "m_axi_awid[3]", "m_axi_awlen[5]", "m_axi_awlen[6]",
+         "m_axi_awlen[7]", "m_axi_awsize", "m_axi_wstrb[0]"]
+reason = "aligned 16-byte INCR bursts of at most 32 beats with IDs 0 and 1; wstrb[0] is set in every beat, a partial call write covering bytes 0 up"
+
+# AHB-Lite inputs that a word-wide register file does not need
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are 32-bit words, so the byte offset is unused; htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
 # Scan is added after synthesis
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
