@@ -138,6 +138,46 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between scan segments and clock domains, open while their clock is low"
 
+# Clock domain crossings
+# Each crossing between clk, hclk and tck is a four-phase handshake (rtl/bce_handshake.sv): request,
+# acknowledge and the destination's up flag each cross as a level through a two-flop synchroniser, and the
+# payload, held while the request is up, is copied in the destination by a clock gate whose enable follows
+# from the synchronised request.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.u_crossing.u_command.request", "u_ahb_regs.u_crossing.u_command.acknowledge",
+        "u_ahb_regs.u_crossing.u_command.destination_up", "u_ahb_regs.u_crossing.u_report.request",
+        "u_ahb_regs.u_crossing.u_report.acknowledge", "u_ahb_regs.u_crossing.u_report.destination_up",
+        "u_mbist_top.u_result.request", "u_mbist_top.u_result.acknowledge", "u_mbist_top.u_result.destination_up",
+        "u_mbist_top.u_start.request", "u_mbist_top.u_start.acknowledge", "u_mbist_top.u_start.destination_up"]
+reason = "handshake levels, each through a two-flop synchroniser of the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.u_crossing.u_command.payload", "u_ahb_regs.u_crossing.u_report.payload",
+        "u_mbist_top.u_result.payload"]
+reason = "held payloads, loaded only while the source is idle and copied once the synchronised request is seen"
+
+# Resets: rst_n and hresetn are released through two-stage synchronisers in the functional modes; in the
+# scan modes the tester drives each reset pin straight to its domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+modes = ["func", "mbist"]
+reason = "asserted at once and released through the two-stage reset synchroniser of its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "hresetn"]
+modes = ["shift", "capture"]
+reason = "in scan_mode the reset pin drives its domain directly and the tester holds it while clocks pulse"
+
+# The TAP's reset
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 asks for an asynchronous TAP reset that works with tck stopped; the tester releases trst_n with tck held"
+
 # AXI4 fields that the interface fixes: 16-byte aligned addresses, INCR bursts of 16-byte beats, bursts of at
 # most 32 beats and two transaction IDs on each channel; a partial call write keeps at least its first byte
 [[allow]]
