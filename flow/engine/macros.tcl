@@ -35,13 +35,22 @@ if {[llength $lanes] != 4 || [llength $records] != 3 || [llength $tables] != 1} 
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
-set north [expr {$die_height - $lane_height}]
+# place_macro moves a macro to the nearest point of the 0.048 um track grid, which put the north lanes 0.012 um
+# above the die's top edge in engine-pass-8 (126.9 became 126.912), so the north row is rounded down to that grid
+set lane_grid 0.048
+set north [expr {floor(($die_height - $lane_height) / $lane_grid + 1e-6) * $lane_grid}]
 set east [expr {$die_width - $lane_width}]
 lassign $lanes lane0 lane1 lane2 lane3
 place_macro -macro_name [$lane0 getName] -location [list $west_margin 0.0] -orientation R0
 place_macro -macro_name [$lane1 getName] -location [list $west_margin $north] -orientation R0
 place_macro -macro_name [$lane2 getName] -location [list $east 0.0] -orientation MY
 place_macro -macro_name [$lane3 getName] -location [list $east $north] -orientation MY
+foreach lane $lanes {
+  set box [$lane getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    utl::error FLW 3 "[$lane getName] at ([ord::dbu_to_microns [$box xMin]], [ord::dbu_to_microns [$box yMin]]) does not lie inside the die"
+  }
+}
 
 # Spine SRAMs
 # Two columns back to back down the spine's centre line, pins facing out to the logic strips: the record staging
