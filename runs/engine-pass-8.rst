@@ -30,8 +30,8 @@ not been read yet. The tree stage's database (``4_cts.odb``) read again on place
 captured at 400.0 ps, of which 91.4 ps is the last leaf buffer ``clkbuf_leaf_183_clk_regs`` at the end of a
 47.8 fF net from its parent. The next endpoints are SI pins too, at -19.4 ps and better.
 
-The route stage was resumed at global routing with the same command (the session that had started it had
-ended). Global routing, with the flow's setup repair and no hold repair (``HOLD_SLACK_MARGIN=-1000``)::
+The route stage was started again at global routing with the same command, after the run that had begun it
+was stopped. Global routing, with the flow's setup repair and no hold repair (``HOLD_SLACK_MARGIN=-1000``)::
 
     Total          3727014       1095934           29.41%             0 /  0 /  0
     [INFO GRT-0018] Total wirelength: 736934 um
@@ -40,4 +40,55 @@ ended). Global routing, with the flow's setup repair and no hold repair (``HOLD_
 
 No overflow on any layer. The repair's worst endpoints are the lanes' ``scan_in`` pins, shift paths that the
 flow mode times at 909 ps (sign-off's shift mode has its own period); the functional slack at global route
-was not read separately. Detailed routing started at 12:13 with 14 threads.
+was not read separately.
+
+Detailed routing
+----------------
+
+The router's violations after each iteration: 21,109, 2,086, 1,303, 42, 1, 1 and 0. The route step took
+3 h 29 min on 14 threads (peak 20.7 GB). The routed engine has 629,615 um of signal wire (M2 104,813, M3
+222,884, M4 100,953, M5 117,011, M6 62,041, M7 21,911) and 670,699 vias. The flow's final report gives a
+design area of 109,539 um2, 88% of the die with the lanes and SRAMs counted.
+
+Two faults stopped the finish, and each has a flow change:
+
+- The GDS merge stopped on the lane's LEF cell (``LEF Cell 'bce_lane' has no matching GDS/OAS cell``): the
+  engine's flow did not give the merge the routed lane's GDS. The finish rule now passes it
+  (``ADDITIONAL_GDS``, the lane's ``6_final.gds``), and the merge then found no orphan cell.
+- The final netlist had 211 nets named as an instance, from the tree stage's buffers (``insert_buffer
+  -buffer_name balance_gate -net_name balance_gate``, and ``macro_clock`` likewise). Verilator refused that
+  netlist (``Instance has the same name as variable``), so the BIST simulation did not build, and the flow's
+  final report read its own parasitics with over 1,000 STA-1652 warnings (a node ``NAME:N`` of such a net
+  read as a pin of the instance). A stage after routing (``flow/common/unique_names.tcl``) now renames those
+  nets on ``5_route.odb``; it renamed 211, a second run renamed none, and the finish and GDS were run again
+  from that database, this time with no STA-1652 warning. The lane's final netlist has no such name.
+
+The flow's final report on its own extraction, in the flow mode (scan controls free, every path at 909 ps)::
+
+    finish report_wns
+    wns max -157.52
+    finish report_tns
+    tns max -2557.91
+
+Its worst paths are scan inputs into the lanes, ``hresetn`` to ``ahb_hresp`` and the AHB inputs, all from
+pins on the west edge.
+
+Layout picture: ``engine_final.png`` (cells coloured by module, lanes and SRAMs dark), written by
+``scripts/layout_picture.py`` from ``6_final.odb``.
+
+The project's own checks on the final databases
+-----------------------------------------------
+
+``signoff/final_targets.sh`` on the routed engine and lane databases::
+
+    channels PASS: u_lane0 to u_lane1 4.87 um, u_lane2 to u_lane3 4.87 um, limit 10.0 um
+    slvt_share PASS: 17.10% SLVT, 52486 of 306971 cells (engine 9778 of 69359, lane 10677 of 59403 four times), limit 28%
+    chain_balance PASS: longest 1300 flops, shortest 1299, 0.08% longer, limit 2% (32 chains, 0 broken)
+    scan_wire_share FAIL: 8.35% of signal wire, limit 8%
+
+Its self-test failed every target on its bad inputs, as it must. ``signoff/bist_netlist.sh check`` on the
+final netlists of both levels (after the renaming)::
+
+    BIST NETLIST PASS (engine_netlist_lane_netlist): clean run and 20 stuck macros
+
+Each stuck macro was flagged alone at its stuck address in 8,527 clk cycles.

@@ -8,22 +8,26 @@ sixteen innovations. Registers sit on AHB-Lite, and an IEEE 1149.1 TAP starts an
 target is ASAP7 at 1.10 GHz with OpenROAD-flow-scripts; the four lanes are one hardened partition placed four
 times under the top.
 
-![The engine after placement: four lanes around the spine, the spine's four SRAMs in two columns](runs/engine_placed.png)
+![The routed engine (engine-pass-8): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
 
-The design is not signed off. The lane has been routed, streamed to GDS and put through a full `signoff run`
-(run lane-routed-3, commit a674917): 24 checks pass, among them lvs, drc, equiv, gatesim, ir and the
-utilization goal; hold is met, and slack (setup -2.1 ps on two endpoints), electrical (53 pins over the slew
-limit) and clocks (port skew and clock slew) stay open with their figures in tb/pending. Its rtl check failed inside the full
-run and passes when run alone on the same database (row lane:rtl, a 'tool:' row; the standalone run stands in for it).
-The engine has no GDS and no sign-off run yet. Its earlier passes are recorded in runs/: the top's clock tree
-now takes its clock gates onto the register tree and the lanes back on at their latency
-(runs/engine-clock-taps.rst), and the sixth pass stalled in detailed routing on lane pins that stood 0.049 um
-from the lane's wide M6 straps (engine-pass-6). The seventh pass (engine-pass-7)
-routed globally with no overflow and setup -43.4 ps at a clock gate enable (flow mode), but stalled at the same
-16 lane-pin markers: the engine's floorplan had kept the lane master that the top's synthesis read, with
-lane-routed-2's pins. The floorplan rule now writes that database again, and the eighth pass is placed on
-lane-routed-3's pins. The RTL is frozen (see the specification, RTL freeze).
-The top's own logic is 23% over its sign-off cell ceiling.
+The design is not signed off. Both levels have been routed, streamed to GDS and put through a full
+`signoff run`. The lane (run lane-routed-3, commit a674917) passes 24 checks, among them lvs, drc, equiv,
+gatesim, ir and the utilization goal; hold is met, and slack (setup -2.1 ps on two endpoints), electrical
+(53 pins over the slew limit) and clocks (port skew and clock slew) stay open with their figures in
+tb/pending. Its rtl check failed inside two full runs and passes when run alone on the same database (row
+lane:rtl, a 'tool:' row; the standalone run stands in for it).
+
+The engine (run engine-pass-8, commit 4707060 with the finish fixes of 37a8309) routed with no marker and
+reached GDS. Its first full sign-off run fails: setup -158.2 ps and hold -88.6 ps, from AHB, TAP and scan
+pins on the west edge whose wires cross the west lanes unbuffered (which also gives the slew misses), hold
+never repaired on the routed top, static drop of 4.7% and 5.9% against 2.0%, clock slew and port skew,
+north lanes 0.012 um outside the die, and a gate-level simulation that stops at time 0 on a `unique case`
+in the lane RTL started from random register values. Each stands in tb/pending; runs/engine-pass-8.rst has
+the figures. The project's own checks on the final databases pass for channels, SLVT share, chain balance,
+scan shift through all 32 chains and the BIST simulation on both final netlists, and fail for scan wire
+share (8.35%) and flat timing. The RTL is frozen (see the specification, RTL freeze); the gate-level
+simulation at the top gives a reason for one lane RTL change (row engine:gatesim).
+The top's own logic is 16% over its sign-off cell ceiling (52,113 cells against 45,000, buffers and ties aside).
 
 ## Targets and results
 
@@ -36,18 +40,19 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches (in CI); lane 100%, 99.8% | `make test` (commit 76ead98); lane-routed-1 |
 | Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | `signoff ... --only mutants` (commit 76ead98); lane-routed-1 |
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
-| Top's own cells | 15,000 (estimate), ceiling 45,000 | 55,191 after synthesis (miss) | runs/top-size-and-timing.rst |
+| Top's own cells | 15,000 (estimate), ceiling 45,000 | 52,113 in the top's synthesis, buffers and ties aside (miss) | engine-pass-8 sign-off |
 | Lane utilization | at least 56%, within two points | 57.63% on the routed lane | lane-routed-3 |
-| Outline | 2:1, channels at most 10 um | 497.88 x 248.94 um (0.124 mm2), 4.86 um channels | engine-first-pass |
+| Outline | 2:1, channels at most 10 um | 497.88 x 248.94 um (0.124 mm2), 4.87 um channels on the routed engine | engine-pass-8, signoff/final_targets.sh |
 | Setup, lane, 909 ps | met in every mode, SS to FF | -2.1 ps at SS, 2 endpoints from `rst_n` into `u_control/admit_timer[0]` (miss) | lane-routed-3 |
 | Hold, lane | met in every mode | +0.3 ps (met) | lane-routed-3 |
-| Setup, engine | met in func and mbist | +20.7 ps after placement (engine-pass-3), -56.0 ps at global route (engine-pass-6), flow mode; sign-off not yet run | engine-pass-3, engine-pass-6 |
-| SLVT share | at most 28% | 18.5% over engine and four lanes (placed databases) | own check, not on final databases |
-| Scan chains | 32, within 2% | 1,301 to 1,302 flops (0.08%), placed databases | own check, not on final databases |
-| Scan wire share | under 8% | 9.6% on placement estimates (miss so far) | own check, not on routed databases |
-| Static IR drop | engine 2.0%, lane 0.4% | lane 0.253% (VDD) at the workload, 0.266% at the BIST load; engine not yet run | lane-routed-3 |
-| BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, RTL top with placed lane netlist | signoff/bist_netlist.sh |
-| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine not yet routed; ASAP7 has no antenna rules | lane-routed-3 |
+| Setup, engine | met in func and mbist | -158.2 ps at SS in func and mbist (33 endpoints, AHB inputs from the west edge) (miss) | engine-pass-8 sign-off |
+| Hold, engine | met in every mode | -88.6 ps at FF in func (620 endpoints), -213 ps in shift (miss); the routed top has had no hold repair | engine-pass-8 sign-off |
+| SLVT share | at most 28% | 17.10% over engine and four lanes | engine-pass-8 with lane-routed-3, signoff/final_targets.sh |
+| Scan chains | 32, within 2% | 1,299 to 1,300 flops (0.08%); shift simulation passes through all 32 chains of the final netlists | engine-pass-8, signoff/final_targets.sh and scan_shift.sh |
+| Scan wire share | under 8% | 8.35% of signal wire (miss) | engine-pass-8 with lane-routed-3, signoff/final_targets.sh |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 0.253% (VDD) at the workload, 0.266% at the BIST load; engine 4.71% VDD, 5.94% VSS at the workload (miss) | lane-routed-3, engine-pass-8 sign-off |
+| BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, on both levels' final netlists | engine-pass-8 with lane-routed-3, signoff/bist_netlist.sh |
+| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine: router clean, lvs passes, deck in its sign-off run; ASAP7 has no antenna rules | lane-routed-3, engine-pass-8 |
 
 ## Layout of the repository
 
@@ -93,8 +98,23 @@ sign-off matched its netlist to it; the open reasons for a later change are the 
 cycle of reset (row axi_reset_valid) and the top's cell count (row engine:size). The lane's slack and slew
 misses wait for an ECO round that keeps its timing: the incremental round (`make lane-eco`) read 647,239 router
 markers, and the round that routes every net again routed clean but ended 209 ps short of setup on its own
-extraction, so neither is used (runs/lane-routed-2.rst); its clock tree misses need the tree again. The
-engine's GDS, sign-off, flat timing and the project's own checks on its final databases wait for a routed
-engine: engine-pass-8, the first on lane-routed-3's pins, had not reached routing (row routing_incomplete). Its route stage repairs no hold at global route, so the routed
-engine's hold is left to the ECO stage (`make engine-eco`). The four-state check's self-test fails for each reset left out, `hresetn`
-included.
+extraction, so neither is used (runs/lane-routed-2.rst); its clock tree misses need the tree again.
+
+The routed engine's misses have these causes, read from its sign-off reports (runs/engine-pass-8.rst):
+
+- The AHB, TAP, interrupt and scan pins stand on the west edge as the floorplan plans, and their wires cross
+  the west lanes with no buffer between the pin and the spine (97 fF and up to 2.1 ns of slew). That gives
+  the worst setup, the slew and load misses, scan_en's shift setup and `hresetn` to `ahb_hresp`. The 5 um
+  strip and the channels need repeaters, or the pins another place.
+- The route stage repairs no hold (its hold repair was too slow at global route), so the routed engine's
+  hold waits for the ECO stage (`make engine-eco`).
+- The top's grid has not been sized for the spine SRAMs and the lanes' current (row engine:ir).
+- At the top, sign-off simulates the lanes as their RTL from random register values, and a `unique case` in
+  the lane datapath stops every run at time 0 (row engine:gatesim): the reason for a lane RTL change.
+
+engine-pass-8's finish already ran with two flow fixes: the lane's GDS goes to the merge, and nets that
+shared a name with an instance are renamed after routing. Since that run the north lanes are placed inside
+the die, and the engine's sign-off lists its crossings (crossings passes alone on engine-pass-8's netlist)
+and the AXI and AHB bits that the interface fixes (structure passes alone); no engine has been placed with
+the new lane positions yet. The four-state check's self-test fails for each
+reset left out, `hresetn` included.
