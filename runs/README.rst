@@ -31,7 +31,7 @@ engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *  
 engine-pass-5                     e1e5e1d   tree, stopped   -86.3 *   -4,877 *   -33.0 *    n/a       n/a     55,364 top cells, 12,733 hold buffers
 engine-pass-6                     9f28fcf   detailed route  -56.0 *   -5,944 *   -40.5 **   0         18 ***  55,364 top cells, 10,326 hold buffers
 engine-pass-7                     bfa85c3   detailed route  -43.4 *   -135 *     not read   0         18 **   void: placed on lane-routed-2's pins
-engine-pass-8                     4707060   clock tree      -55.2 *   -81 *      -48.3 *    n/a       n/a     61,220 instances placed, lane-routed-3's pins
+engine-pass-8 (sign-off)          4707060*  GDS, sign-off   -158.2    -1,375     -88.6      0         0 **    52,113 top cells (synthesis), 88% of die
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -46,8 +46,9 @@ stopped during the repair after global routing. In the engine-pass-3 row, * is a
 hold repair at global route with its margin, and *** the router's markers when it stalled, on the lane pins of
 lane-routed-1 that its views carried. In the engine-pass-2 row, * is after detailed placement, ** the flow's hold repair at global route with its
 margin, and *** the router's markers after its fifth iteration, all on the lanes' M6 pins.
-In the engine-pass-8 row, * is the repair after the tree (flow mode); it was in global routing when this
-table was written. In the engine-pass-7 row, * is the setup repair at global route (flow mode) and ** the router's markers when it
+In the engine-pass-8 row, * marks the finish and GDS run again with the fixes of commit 37a8309 (the lane's
+GDS in the merge, nets renamed that shared an instance's name); its slack is sign-off's (func at SS for setup
+and TNS, func at FF for hold), and ** is the router's count (the deck's is in its record). In the engine-pass-7 row, * is the setup repair at global route (flow mode) and ** the router's markers when it
 was stopped; its floorplan database still held lane-routed-2's lane pins, so the pass is void.
 The lane-routed-1, lane-routed-2 and lane-routed-3 rows are sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
 count of the kit's deck on the GDS (the router itself left none).
@@ -56,8 +57,10 @@ Records of the runs that decided something:
 
 - `lane-routed-3.rst`: the lane with its pins clear of the wide straps; 24 sign-off checks pass, hold is met,
   and rtl failed in the full run but passes run alone on the same database.
-- `engine-pass-8.rst`: the first engine placed on lane-routed-3's pins; setup met after placement, and
-  -55.2 ps at the AXI write entry gate's enable after the tree.
+- `engine-pass-8.rst`: the first engine routed with no marker and streamed to GDS, and its first full
+  sign-off run: the west-edge pins' unbuffered wires across the lanes, the unrepaired hold, the top's grid
+  and the lane RTL's `unique case` at time 0 are the causes of its misses; the own checks on the final
+  databases pass but for scan wire share and flat timing.
 - `engine-pass-7.rst`: the engine's floorplan kept the lane pins that synthesis had read, so the pass was
   routed on lane-routed-2's pins and met the same 16 markers; the floorplan rule now writes that database
   again. The lane's clock latency reads 256 ps on estimates and 329 ps extracted.

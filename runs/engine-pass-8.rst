@@ -92,3 +92,70 @@ final netlists of both levels (after the renaming)::
     BIST NETLIST PASS (engine_netlist_lane_netlist): clean run and 20 stuck macros
 
 Each stuck macro was flagged alone at its stuck address in 8,527 clk cycles.
+
+``signoff/scan_shift.sh`` shifted patterns through every chain of both final netlists::
+
+    SCAN SHIFT PASS: 8 chains of 959 to 960 flops
+    SCAN SHIFT PASS: 32 chains of 1299 to 1300 flops
+
+``signoff/flat_timing.sh`` (sta with both final netlists, the engine's SPEF and the lane's SPEF on each
+copy, one session for each mode and corner; no parasitics line went unread)::
+
+    func slow setup wns -158.2 ps tns -1674.2 ps FAIL
+    func slow hold wns -82.5 ps tns -2031.7 ps FAIL
+    func fast hold wns -88.6 ps tns -8153.5 ps FAIL
+    shift slow setup wns -295.4 ps tns -2765339.1 ps FAIL
+    shift slow hold wns -213.2 ps tns -35979.6 ps FAIL
+    shift fast hold wns -204.1 ps tns -41142.7 ps FAIL
+    capture slow setup wns -295.4 ps tns -2765339.1 ps FAIL
+    capture slow hold wns -213.2 ps tns -35979.6 ps FAIL
+    capture fast hold wns -204.1 ps tns -41142.7 ps FAIL
+    mbist slow setup wns -158.2 ps tns -1662.4 ps FAIL
+    mbist slow hold wns -82.5 ps tns -2031.7 ps FAIL
+    mbist fast hold wns -88.6 ps tns -7882.5 ps FAIL
+    FLAT TIMING FAIL
+
+The worst flat paths are the top's own, with the same slack as sign-off's top-level timing below.
+
+Sign-off
+--------
+
+``signoff run signoff/engine.toml -j 8 --record`` on the final database, beside the project's own checks and
+the ECO round. The checks in the order they ended, with the figures that decide them:
+
+==============  =============================================================================================
+Check           Result
+==============  =============================================================================================
+lock, design    pass
+bench           pass, 16 of 16
+placement       pass
+size            open (row engine:size): 52,113 cells, buffers and ties aside, against 45,000
+structure       fail: 31 constant outputs and 3 unread inputs not listed; the AXI fields and AHB bits that the
+                interface fixes are now listed, and ``--only structure`` then passes 7 of 7
+grid            pass, 7 of 7
+parasitics      pass
+electrical      fail, 1 of 25: 201 pins over the 320 ps slew limit at SS, worst 2.10 ns at ``wire20632/A``;
+                6 input ports over 92.16 fF (``ahb_hwdata[21]`` 104.9 fF)
+slack           fail, 56 of 90: func setup -158.2 ps at SS (``ahb_hwdata[10]`` to
+                ``u_ahb_regs/gain_g11[10]``), output setup -134 ps at ``jtag_tdo``, hold -82.5 ps at SS and
+                -88.6 ps at FF (620 endpoints); shift: ``scan_en`` setup -274 ps, ``hresetn`` to ``ahb_hresp``
+                -295 ps, removal -46.8 ps at ``u_reset_clk``, hold -213 ps at the AHB report crossing
+corners         pass, 17 of 17
+coverage        pass
+crossings       fail: 861 crossings unlisted; now listed, and ``--only crossings`` then passes 13 of 13
+macros          fail, 14 of 15: ``u_lane1`` and ``u_lane3`` at y = 126.912 um end 0.012 um above the die
+equiv           pass, 6 of 6
+gatesim         fail, 0 of 22: the lane RTL's ``unique case`` at ``rtl/bce_lane_datapath.sv`` line 592 stops
+                each run at time 0 from random register values
+power           pass
+routing         pass, 6 of 6
+lvs             pass, 7 of 7 (metal and vias traced to the cells' pins; the lanes traced to their pins)
+ir              fail: 4.71% on VDD at ``u_cycle_table``'s SRAM, 5.94% on VSS in ``u_lane0``, against 2.0%
+exceptions      pass
+clocks          fail, 34 of 44: port skew 76.3 ps at SS on 4 of 371 port registers
+                (``u_axi_write/m_axi_bready``), clock slew 295.8 ps at TT on 101 pins
+constrained     pass, 33 of 33
+sdc             pass, 40 of 40
+rtl             fail, 4 of 6: ``m_axi_wstrb[0]`` differs, its unreset strobe registers having become a tie
+                in synthesis; 76 registers undecided behind it
+==============  =============================================================================================
