@@ -26,7 +26,7 @@ in the lane RTL started from random register values. Each stands in tb/pending; 
 the figures. The project's own checks on the final databases pass for channels, SLVT share, chain balance,
 scan shift through all 32 chains and the BIST simulation on both final netlists, and fail for scan wire
 share (8.35%) and flat timing. The RTL is frozen (see the specification, RTL freeze); the gate-level
-simulation at the top gives a reason for one lane RTL change (row engine:gatesim).
+simulation at the top and the rtl check give reasons for two RTL changes (rows engine:gatesim and engine:rtl).
 The top's own logic is 16% over its sign-off cell ceiling (52,113 cells against 45,000, buffers and ties aside).
 
 ## Targets and results
@@ -111,6 +111,9 @@ The routed engine's misses have these causes, read from its sign-off reports (ru
 - The top's grid has not been sized for the spine SRAMs and the lanes' current (row engine:ir).
 - At the top, sign-off simulates the lanes as their RTL from random register values, and a `unique case` in
   the lane datapath stops every run at time 0 (row engine:gatesim): the reason for a lane RTL change.
+- The write strobe's bit 0 is 1 in every beat, so synthesis tied its unreset registers to 1, which the rtl
+  check reads as a difference from the RTL's free start (row engine:rtl): the reason for an AXI write RTL
+  change.
 
 engine-pass-8's finish already ran with two flow fixes: the lane's GDS goes to the merge, and nets that
 shared a name with an instance are renamed after routing. Since that run the north lanes are placed inside
