@@ -159,3 +159,19 @@ sdc             pass, 40 of 40
 rtl             fail, 4 of 6: ``m_axi_wstrb[0]`` differs, its unreset strobe registers having become a tie
                 in synthesis; 76 registers undecided behind it
 ==============  =============================================================================================
+
+The west pins
+^^^^^^^^^^^^^
+
+Read from ``6_final.odb`` (a script of its own): each west pin's first cell stands at the spine's west edge,
+200 um east of the pin, with the west lane between them, and nothing in the 5 um strip::
+
+    ahb_hwdata[10] pin (0.0, 218.496) M4 -> wire20693 at (200.556, 211.14)
+    hclk           pin (0.0, 228.864) M4 -> wire10642 at (200.556, 227.61)
+    scan_en        pin (0.0, 242.496) M4 -> wire20518 at (200.556, 228.96)
+    jtag_tdo       pin (0.0, 145.824) M4 -> wire6098  at (216.702, 117.18)
+    hresetn        pin (0.0, 204.384) M4 -> wire20526 at (200.556, 150.66)
+
+So the port's own driver (the SDC's ``BUFx2`` at the pin) drives the whole 200 um, which is where the 97 fF
+port loads, the 0.8 ns port slews and the 2.1 ns slews at those first buffers come from. A buffer fixed at
+each west pin, in the strip, is the fix this calls for; it is not yet in the flow.
