@@ -158,7 +158,27 @@ constrained     pass, 33 of 33
 sdc             pass, 40 of 40
 rtl             fail, 4 of 6: ``m_axi_wstrb[0]`` differs, its unreset strobe registers having become a tie
                 in synthesis; 76 registers undecided behind it
+mutants         pass, 3 of 3
+drc             pass, 3 of 3: the deck on 250 of the die's 1,250 windows; 130,361 markers in 19 rules that
+                stock blocks break too, not judged
+levels          open: the lane's own run says OPEN
+goals           pass, 3 of 3 (the 2:1 outline among them)
 ==============  =============================================================================================
+
+The verdict::
+
+    SIGNOFF FAIL engine (not signed off): 18 passed; failed: gatesim, rtl, structure, crossings, macros, ir,
+    slack, clocks, electrical; open: size, levels; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=55356 die_area_um2=1.2394e+05 cell_area_um2=9940.6 wire_length_um=6.2962e+05
+    power_mw=278.07 period_ns=0.909 setup_slack_ns=-0.2954 hold_slack_ns=-0.21324 timed_endpoints=1.1892e+05
+    exceptions=20 excepted_endpoints=5128 max_delays_ns=28.409 outline_ratio=2
+
+The figures are in ``runs/signoff.csv``. The run took 73 minutes (drc the longest, 4,383 s). Its structure and
+crossings failures were configuration: the entries added since pass those checks alone on this database.
+
+At the BIST load, ``signoff run signoff/engine_bist.toml -j 2 --only power,ir``: 272.3 mW, and a drop of
+4.63% on VDD (``u_cycle_table``'s SRAM) and 5.88% on VSS (in ``u_lane0``), against 2.0%. The workload
+(278.1 mW) stays the higher load, as the floorplan's plan expects.
 
 The west pins
 ^^^^^^^^^^^^^

@@ -1,4 +1,21 @@
 name,figure,value
+engine,bench_bist_end_ns,25331
+engine,bench_bist_start_ns,20181
+engine,bench_clusters_per_kcycle,500
+engine,cell_area_um2,9940.56
+engine,core_area_um2,123942
+engine,die_area_um2,123942
+engine,excepted_endpoints,5128
+engine,exceptions,20
+engine,hold_slack_ns,-0.213243
+engine,max_delays_ns,28.409
+engine,outline_ratio,2
+engine,period_ns,0.909
+engine,power_mw,278.073
+engine,setup_slack_ns,-0.2954
+engine,synth_cells,55356
+engine,timed_endpoints,118924
+engine,wire_length_um,629616
 lane,bench_bist_end_ns,25331
 lane,bench_bist_start_ns,20181
 lane,bench_clusters_per_kcycle,500
