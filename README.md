@@ -18,11 +18,13 @@ tb/pending. Its rtl check failed inside two full runs and passes when run alone 
 lane:rtl, a 'tool:' row; the standalone run stands in for it).
 
 The engine (run engine-pass-8, commit 4707060 with the finish fixes of 37a8309) routed with no marker and
-reached GDS. Its first full sign-off run fails: setup -158.2 ps and hold -88.6 ps, from AHB, TAP and scan
+reached GDS. Its first full sign-off run passes 18 checks, among them drc, lvs, equiv, mutants, bench and the
+2:1 outline goal, and fails nine: setup -158.2 ps and hold -88.6 ps, from AHB, TAP and scan
 pins on the west edge whose wires cross the west lanes unbuffered (which also gives the slew misses), hold
 never repaired on the routed top, static drop of 4.7% and 5.9% against 2.0%, clock slew and port skew,
 north lanes 0.012 um outside the die, and a gate-level simulation that stops at time 0 on a `unique case`
-in the lane RTL started from random register values. Each stands in tb/pending; runs/engine-pass-8.rst has
+in the lane RTL started from random register values; structure and crossings failed for want of entries
+that are now in its configuration. Each stands in tb/pending; runs/engine-pass-8.rst has
 the figures. The project's own checks on the final databases pass for channels, SLVT share, chain balance,
 scan shift through all 32 chains and the BIST simulation on both final netlists, and fail for scan wire
 share (8.35%) and flat timing. The RTL is frozen (see the specification, RTL freeze); the gate-level
