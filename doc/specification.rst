@@ -796,4 +796,13 @@ open at the freeze:
   protocol want them low throughout (found by reading the RTL against the interface; no test covers it).
 - The top's own logic is over its cell ceiling (see `Cell counts`_).
 
+The engine's first full sign-off (run engine-pass-8) gave two more, both from failing checks:
+
+- At the top, the gate-level runs simulate the lanes as their RTL from random register values, and the
+  ``unique case`` on the datapath's phase vector in ``bce_lane_datapath`` sees several bits set at time 0 and
+  stops every run before reset.
+- Every write strobe that the AXI write unit loads has bit 0 set, so synthesis tied the unreset registers
+  that hold it to 1, and the comparison with the RTL reads their free start as a difference at
+  ``m_axi_wstrb[0]``.
+
 The bench models in tb/ and the reference model are not part of the freeze.
