@@ -193,5 +193,6 @@ Read from ``6_final.odb`` (a script of its own): each west pin's first cell stan
     hresetn        pin (0.0, 204.384) M4 -> wire20526 at (200.556, 150.66)
 
 So the port's own driver (the SDC's ``BUFx2`` at the pin) drives the whole 200 um, which is where the 97 fF
-port loads, the 0.8 ns port slews and the 2.1 ns slews at those first buffers come from. A buffer fixed at
-each west pin, in the strip, is the fix this calls for; it is not yet in the flow.
+port loads, the 0.8 ns port slews and the 2.1 ns slews at those first buffers come from. None of the die's 1,547 rows
+starts in the 5 um strip, so no cell can stand there. Rows in the strip with a buffer fixed at each west pin
+are the fix this calls for; neither is in the flow yet.

@@ -107,7 +107,7 @@ The routed engine's misses have these causes, read from its sign-off reports (ru
 - The AHB, TAP, interrupt and scan pins stand on the west edge as the floorplan plans, and their wires cross
   the west lanes with no buffer between the pin and the spine (97 fF and up to 2.1 ns of slew). That gives
   the worst setup, the slew and load misses, scan_en's shift setup and `hresetn` to `ahb_hresp`. The 5 um
-  strip and the channels need repeaters, or the pins another place.
+  strip has no placement rows; it needs rows and a buffer at each pin, or the pins another place.
 - The route stage repairs no hold (its hold repair was too slow at global route), so the routed engine's
   hold waits for the ECO stage (`make engine-eco`).
 - The top's grid has not been sized for the spine SRAMs and the lanes' current (row engine:ir).
