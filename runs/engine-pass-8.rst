@@ -196,3 +196,13 @@ So the port's own driver (the SDC's ``BUFx2`` at the pin) drives the whole 200 u
 port loads, the 0.8 ns port slews and the 2.1 ns slews at those first buffers come from. None of the die's 1,547 rows
 starts in the 5 um strip, so no cell can stand there. Rows in the strip with a buffer fixed at each west pin
 are the fix this calls for; neither is in the flow yet.
+
+Hand-off views
+--------------
+
+The engine's abstract was written from ``6_final.odb`` by ``flow/engine/abstract.tcl`` (``bce_engine.lef``),
+and the hand-off recipe's copy commands, taken from ``make -n handoff``, were run on their own: ``make
+handoff`` itself would have placed the engine again, since the floorplan script changed after this pass.
+``build/handoff`` then held the engine's GDS, LEF, netlist, SPEF, SDCs and chain file, the lane's GDS, LEF,
+netlist, SPEF, SDCs, chain file and its Liberty for SS, FF and TT (each written in a session of its own from
+the view SDC, which sets no driving cell), and the interface and integration notes.
