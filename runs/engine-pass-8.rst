@@ -206,3 +206,12 @@ handoff`` itself would have placed the engine again, since the floorplan script 
 ``build/handoff`` then held the engine's GDS, LEF, netlist, SPEF, SDCs and chain file, the lane's GDS, LEF,
 netlist, SPEF, SDCs, chain file and its Liberty for SS, FF and TT (each written in a session of its own from
 the view SDC, which sets no driving cell), and the interface and integration notes.
+
+The ECO round
+-------------
+
+``make engine-eco NUM_CORES=2`` started from the renamed ``6_final.odb`` beside sign-off. On its own
+extraction, in the flow mode, it read setup -176.2 ps and hold -82.5 ps before the repair; ``repair_design``
+inserted 353 buffers on 210 nets and resized 70 cells, and the hold repair met its 15 ps margin with 4,779
+buffers. Its incremental global routing of the 11,817 touched nets was still running 50 minutes later, so
+the round has no routed database, GDS or sign-off here.
