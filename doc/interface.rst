@@ -111,8 +111,9 @@ value.
 Reset
 ~~~~~
 
-While ``rst_n`` is low, ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_rready`` and
-``m_axi_bready`` are low. The slave shares ``rst_n`` as ARESETn, so a reset abandons every outstanding
+``m_axi_arvalid``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are low from the moment ``rst_n`` falls until it
+has been released, as AXI4 requires. ``m_axi_rready`` and ``m_axi_bready`` are low from the first ``clk`` edge
+of the reset. The slave shares ``rst_n`` as ARESETn, so a reset abandons every outstanding
 transaction at both ends. After the reset the engine issues nothing until a run starts.
 
 AHB-Lite slave
@@ -224,7 +225,7 @@ Code         Instruction    DR length    Function
 0x0          EXTEST         1            BYPASS
 0x1          SAMPLE         1            BYPASS
 0x2          IDCODE         32           captures 0x1BCE0FFF
-0x8          BIST_START     1            Update-DR with a 1 requests a BIST start
+0x8          BIST_START     1            captures 0, and Update-DR with a 1 requests a BIST start
 0x9          BIST_RESULT    184          captures the BIST result
 0xF          BYPASS         1            captures 0
 other        BYPASS         1            captures 0
@@ -258,6 +259,63 @@ Macro     SRAM
 
 The result crosses from ``clk`` to ``tck`` as whole snapshots, so a capture never mixes two states.
 BIST leaves every SRAM at zero, so the cycle table must be written again before the next run.
+
+IDCODE holds the version 0x1 in bits 31:28, the part number 0xBCE0 in bits 27:12, the manufacturer code
+0x7FF in bits 11:1 and the 1 that the standard requires in bit 0.
+
+BIST through the TAP
+~~~~~~~~~~~~~~~~~~~~
+
+BIST is started by one BIST_START scan and read by BIST_RESULT scans. Every Capture-DR takes a new snapshot,
+so the instruction register can stay at BIST_RESULT while the result is polled:
+
+#. Shift BIST_START (0x8) into the instruction register and a 1 through its data register. Update-DR sends
+   the request to ``clk``.
+#. Shift BIST_RESULT (0x9) into the instruction register.
+#. Repeat 184-bit data scans until done or refused reads 1. With done at 1, pass gives the verdict. Macro
+   ``k`` has passed when fail bit ``4 + k`` is 0, and its address field then reads 0. A failed macro's field
+   holds the address of its first mismatch.
+
+A run takes 2,567 ``clk`` cycles from the grant to done in the TAP unit bench (run example). The March C-
+elements take 2,560 of them on the 256-word macros, and the rest goes to the start and the collection of the
+results. That bench models the lanes, whose March engines are the same as those of the staging buffers. In
+the engine a lane's start and done each pass the boundary registers, which adds 3 cycles, so a run takes
+2,570 cycles there. Done reaches the TAP about 5 ``tck`` cycles after it is set (99 ns in that run). A first
+poll 150 ``tck`` cycles (3 us) after Update-DR therefore finds the run finished.
+
+A start while a run is active is refused. The result then reads refused 1 with done, active and pass at 0,
+and the fail bits and addresses still hold those of the previous BIST. A poll loop therefore stops on refused
+as well as on done, and the start is repeated after the run. A start while a BIST is requested or running is
+ignored and leaves the result alone. A start after done clears done and refused, and the new run clears the
+fail bits and addresses when it begins. A BIST_START scan that shifts a 0 requests nothing.
+
+The example below starts BIST from Test-Logic-Reset and reads a result in which the record staging SRAM of
+the odd beats (macro 17) has a bit stuck at 1 at address 201 (0xC9). Each row gives its bits in the order of
+the ``tck`` cycles. TMS and TDI change after a falling edge of ``tck``, and TDO is the value at the next
+rising edge. ``0{150}`` stands for 150 zeros, and ``_`` only groups bits. The TAP unit bench (run example)
+reads these rows from this page, drives them as they stand and compares every TDO bit.
+
+============ ============ ================================== =================================================
+TMS          TDI          TDO                                States and action
+============ ============ ================================== =================================================
+01100        00000        00000                              Test-Logic-Reset to Shift-IR
+0001         0001         1000                               BIST_START (0x8) in, the captured 0001 out
+10           00           00                                 Update-IR, Run-Test/Idle
+100          000          000                                Select-DR-Scan, Capture-DR, Shift-DR
+1            1            0                                  the 1 in, the captured 0 out
+10           00           00                                 Update-DR requests the start, Run-Test/Idle
+0{150}       0{150}       0{150}                             Run-Test/Idle while BIST runs
+1100         0000         0000                               Select-DR-Scan to Shift-IR
+0001         1001         1000                               BIST_RESULT (0x9) in
+10           00           00                                 Update-IR, Run-Test/Idle
+100          000          000                                Select-DR-Scan, Capture-DR, Shift-DR
+0{183}1      0{184}       1000_0{17}_1_0{138}_10010011_0{16} the result out, bit 0 first
+10           00           00                                 Update-DR, Run-Test/Idle
+============ ============ ================================== =================================================
+
+The result shifted out in the twelfth row is 0x0000C9_00000000_00000000_00000000_00000000_00200001. It holds
+done (bit 0), the fail bit of macro 17 (bit 21) and that macro's first failing address 0xC9 (bits 167:160).
+Pass (bit 3) is 0.
 
 Scan
 ----

@@ -115,11 +115,18 @@ module bce_axi_read (
     intensity_page_next <= intensity_address[35:8] + 28'd1;
   end
 
+  // Valid at the port
+  // The registers clear on the first clk edge of a reset, but AXI4 wants ARVALID low from the moment
+  // ARESETn falls. The synchronised reset falls with rst_n, so it also gates the ports.
+  logic address_valid;
+
+  assign m_axi_arvalid = address_valid && rst_n;
+
   // AR issue, intensities first
   logic issue;
   logic issue_intensity;
 
-  assign issue = running && !run_stop && !issued && !m_axi_arvalid
+  assign issue = running && !run_stop && !issued && !address_valid
               && (outstanding < 5'(MAX_BURSTS)) && (record_ok || intensity_ok);
   assign issue_intensity = intensity_ok;
 
@@ -131,7 +138,7 @@ module bce_axi_read (
     if (!rst_n) begin
       running <= 1'b0;
       issued <= 1'b0;
-      m_axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else begin
       issued <= issue || run_go;
       if (run_go)
@@ -139,9 +146,9 @@ module bce_axi_read (
       else if (run_clear)
         running <= 1'b0;
       if (issue)
-        m_axi_arvalid <= 1'b1;
+        address_valid <= 1'b1;
       else if (m_axi_arready)
-        m_axi_arvalid <= 1'b0;
+        address_valid <= 1'b0;
     end
   end
 
@@ -307,6 +314,6 @@ module bce_axi_read (
   assign record_lands = pop && !fifo_stream[fifo_read];
   assign intensity_lands = pop && fifo_stream[fifo_read];
   assign intensities_landed = intensity_written;
-  assign idle = (outstanding == 5'd0) && !m_axi_arvalid && !beat_valid && (fifo_count == 3'd0);
+  assign idle = (outstanding == 5'd0) && !address_valid && !beat_valid && (fifo_count == 3'd0);
 
 endmodule

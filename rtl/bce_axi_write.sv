@@ -121,12 +121,19 @@ module bce_axi_write (
     call_page_next <= call_address[35:8] + 28'd1;
   end
 
+  // Valid at the port
+  // The registers clear on the first clk edge of a reset, but AXI4 wants AWVALID and WVALID low from the moment
+  // ARESETn falls. The synchronised reset falls with rst_n, so it also gates the ports.
+  logic address_valid;
+
+  assign m_axi_awvalid = address_valid && rst_n;
+
   // AW issue, calls first
   logic [2:0] queue_count;
   logic issue;
   logic issue_call;
 
-  assign issue = running && !run_stop && !issued && !m_axi_awvalid && (outstanding < 5'(MAX_BURSTS))
+  assign issue = running && !run_stop && !issued && !address_valid && (outstanding < 5'(MAX_BURSTS))
               && (queue_count < 3'(QUEUE_DEPTH)) && (record_ok || call_ok);
   assign issue_call = call_ok;
 
@@ -138,7 +145,7 @@ module bce_axi_write (
     if (!rst_n) begin
       running <= 1'b0;
       issued <= 1'b0;
-      m_axi_awvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else begin
       issued <= issue || run_go;
       if (run_go)
@@ -146,9 +153,9 @@ module bce_axi_write (
       else if (run_clear)
         running <= 1'b0;
       if (issue)
-        m_axi_awvalid <= 1'b1;
+        address_valid <= 1'b1;
       else if (m_axi_awready)
-        m_axi_awvalid <= 1'b0;
+        address_valid <= 1'b0;
     end
   end
 
@@ -287,7 +294,7 @@ module bce_axi_write (
     end
   end
 
-  assign m_axi_wvalid = out_count != 2'd0;
+  assign m_axi_wvalid = (out_count != 2'd0) && rst_n;
   assign m_axi_wdata = out_data[0];
   // Strobe bit 0 is set in every beat, since a partial call beat still holds the first call, so it has no
   // register.
@@ -453,7 +460,7 @@ module bce_axi_write (
   always_ff @(posedge clk)
     clusters_done <= (21'(record_acked) < call_clusters) ? record_acked : call_clusters[19:0];
 
-  assign idle = (outstanding == 5'd0) && !m_axi_awvalid && (queue_count == 3'd0) && (out_count == 2'd0)
+  assign idle = (outstanding == 5'd0) && !address_valid && (queue_count == 3'd0) && (out_count == 2'd0)
              && (call_in_flight == 2'b00);
 
 endmodule

@@ -382,12 +382,20 @@ module bce_axi_memory (
     write_beats_owed = 0;
   endfunction
 
+  // AXI4 wants ARVALID, AWVALID and WVALID low from the moment ARESETn falls, before any clock edge
+  always @(negedge rst_n) begin
+    #0.05;
+    if (!rst_n && (arvalid !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0))
+      report($sformatf("valid high as ARESETn falls (ARVALID %b AWVALID %b WVALID %b)", arvalid, awvalid, wvalid));
+  end
+
   // Protocol rules on the master's side
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_seen && (arvalid || awvalid || wvalid || rready || bready))
-        report($sformatf("handshake high during reset (ARVALID %0d AWVALID %0d WVALID %0d RREADY %0d BREADY %0d)",
-                         arvalid, awvalid, wvalid, rready, bready));
+      if (arvalid !== 1'b0 || awvalid !== 1'b0 || wvalid !== 1'b0)
+        report($sformatf("valid high during reset (ARVALID %b AWVALID %b WVALID %b)", arvalid, awvalid, wvalid));
+      if (reset_seen && (rready || bready))
+        report($sformatf("ready high during reset (RREADY %0d BREADY %0d)", rready, bready));
       reset_seen <= 1'b1;
       ar_waiting <= 1'b0;
       aw_waiting <= 1'b0;
