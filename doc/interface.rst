@@ -338,7 +338,11 @@ run parameter write around CONTROL.start         bus order decides: a write befo
 GAIN write in the cycle the final gains arrive   the final gains win
 table write or read during a run                 performed, and the run uses the entry it copied at its start
 table write before CONTROL.start (bus order)     the run uses the new entry, because commands cross in order
-table access during BIST                         held with wait states until BIST ends, then performed
+table access during BIST                         held with wait states until the table's own March C- ends,
+                                                 then performed, while BIST may go on in the other SRAMs
+                                                 (about 1,300 cycles after the grant)
+table write as a BIST start is granted           order free: performed before the table's March, which then
+                                                 clears it, or held and performed after the March
 W1C write in the cycle the same event is set     the bit reads 1
 CONTROL write with start and abort both 1        abort only
 CONTROL.start during a run                       refused, start_refused set, the run goes on

@@ -47,6 +47,7 @@ module bce_engine_tb;
   localparam int RESULT_BITS = 184;
   localparam int MACROS = 20;
   localparam int BIST_CYCLE_LIMIT = 50_000;
+  localparam int TABLE_MARCH_CYCLES = 10 * 128;
 
   // Minimum reset lengths, in cycles of each reset's own clock
   localparam int RESET_CLK_CYCLES = 100;
@@ -994,6 +995,13 @@ module bce_engine_tb;
       fail($sformatf("table entry 125 reads %h, expected %h", entry, table_values[125]));
     ahb.read_expect(TABLE_INDEX, 32'h7E, '1, "TABLE_INDEX after a HI read");
 
+    // A read of another register starts no table access, so the next TABLE_DATA_HI read answers for its own entry
+    ahb.write(TABLE_INDEX, 32'h10);
+    ahb.read_expect(ID, ENGINE_ID, '1, "ID between table accesses");
+    read_table_entry(7'h50, entry);
+    if (entry !== table_values['h50])
+      fail($sformatf("table entry 80 reads %h after an ID read, expected %h", entry, table_values['h50]));
+
     // An empty run finishes at once; W1C and irq
     ahb.write(CLUSTER_COUNT, 32'h0);
     memory.clear_log();
@@ -1401,6 +1409,10 @@ module bce_engine_tb;
     logic [31:0] status;
     longint start_cycle;
     longint done_cycle;
+    longint request_cycle;
+    longint write_start_cycle;
+    longint write_cycles;
+    longint held_cycles;
     realtime bist_start_ns;
     logic [3:0] bypass_codes [12];
     logic [63:0] entry;
@@ -1456,6 +1468,7 @@ module bce_engine_tb;
     start_cycle = memory.cycle;
     memory.clear_log();
     bist_request();
+    request_cycle = memory.cycle;
     ahb.read(STATUS, status);
     for (int i = 0; i < 50 && !status[BIST_ACTIVE]; i++)
       ahb.read(STATUS, status);
@@ -1463,10 +1476,24 @@ module bce_engine_tb;
       fail("bist_active not set while BIST runs");
     bist_start_ns = $realtime;
 
-    // A table access during BIST waits for its end and is then performed
+    // A table access during BIST is held with wait states, then performed
+    // The TABLE_DATA_HI write waits only for the previous command to cross, so the read after it is the transfer
+    // that is held. Neither access can reach the SRAM before the table's own March C- has finished, so the read
+    // returns no sooner than that many cycles after Update-DR.
     pattern = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    write_start_cycle = memory.cycle;
     write_table_entry(7'h21, pattern[63:0]);
-    read_table_entry(7'h21, entry);
+    write_cycles = memory.cycle - write_start_cycle;
+    ahb.write(TABLE_INDEX, 32'h21);
+    ahb.read(TABLE_DATA_HI, entry[63:32]);
+    held_cycles = memory.cycle - request_cycle;
+    ahb.read(STATUS, status);
+    ahb.read(TABLE_DATA_LO, entry[31:0]);
+    $display("table write during BIST took %0d cycles; the read after it returned %0d cycles after Update-DR, %s",
+             write_cycles, held_cycles, status[BIST_ACTIVE] ? "with BIST still active" : "after BIST");
+    if (held_cycles < TABLE_MARCH_CYCLES)
+      fail($sformatf("table read during BIST returned %0d cycles after Update-DR, before the table's March C- of %0d",
+                     held_cycles, TABLE_MARCH_CYCLES));
     if (entry !== pattern[63:0])
       fail($sformatf("table entry written during BIST reads %h, expected %h", entry, pattern[63:0]));
 
@@ -1485,9 +1512,10 @@ module bce_engine_tb;
       fail("AXI traffic during BIST");
 
     // BIST leaves the table at zero, apart from the entry written during it
+    read_table_entry(7'h21, entry);
+    if (entry !== pattern[63:0])
+      fail($sformatf("table entry written during BIST reads %h after BIST, expected %h", entry, pattern[63:0]));
     for (int k = 0; k < 128; k += 9) begin
-      if (k == 'h21)
-        continue;
       read_table_entry(7'(k), entry);
       if (entry !== 64'h0)
         fail($sformatf("table entry %0d reads %h after BIST, expected 0", k, entry));
