@@ -79,13 +79,19 @@ $(ENGINE_RESULTS)/bce_engine.lef: $(FLOW_BUILD)/engine/finish.done flow/engine/a
 		WORK_HOME=$(FLOW_BUILD)/engine NUM_CORES=$(NUM_CORES) RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract
 
-handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef
+# Scan chain definitions, traced on both final databases
+$(ENGINE_RESULTS)/bce_engine_scan.def: $(FLOW_BUILD)/engine/finish.done $(FLOW_BUILD)/lane/finish.done \
+		flow/common/write_scan_chains.tcl flow/common/scan_clock.tcl
+	SCAN_ENGINE_DB=$(ENGINE_RESULTS)/6_final.odb SCAN_LANE_DB=$(LANE_FINAL)/6_final.odb SCAN_CHAINS_DEF=$@ \
+		openroad -exit -no_init flow/common/write_scan_chains.tcl
+
+handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef $(ENGINE_RESULTS)/bce_engine_scan.def
 	mkdir -p $(HANDOFF)/engine $(HANDOFF)/lane
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
 	cp $(ENGINE_RESULTS)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef
 	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/engine/bce_engine.v
 	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/engine/bce_engine.spef
-	cp $(ENGINE_RESULTS)/scan_chains.txt $(HANDOFF)/engine/scan_chains.txt
+	cp $(ENGINE_RESULTS)/bce_engine_scan.def $(HANDOFF)/engine/bce_engine_scan.def
 	cp constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc \
 		constraints/engine_capture.sdc constraints/engine_mbist.sdc $(HANDOFF)/engine/
 	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/bce_lane.gds
@@ -108,6 +114,7 @@ signoff: handoff
 	signoff run signoff/lane_bist.toml --only power,ir --out $(SIGNOFF_OUT)/lane-bist || status=1; \
 	signoff run signoff/engine_bist.toml --only power,ir --out $(SIGNOFF_OUT)/engine-bist || status=1; \
 	bash signoff/scan_shift.sh || status=1; \
+	bash signoff/scan_shift.sh self-test || status=1; \
 	bash signoff/four_state.sh || status=1; \
 	bash signoff/four_state.sh self-test || status=1; \
 	bash signoff/flat_timing.sh || status=1; \

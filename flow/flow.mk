@@ -47,7 +47,7 @@ $(LANE_BUILD)/stamps/floorplan.hash: $(FLOW_ROOT)/flow/lane/macros.tcl $(FLOW_RO
 	$(flow_stamp)
 
 $(LANE_BUILD)/stamps/place.hash: $(FLOW_ROOT)/flow/lane/pins.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl \
-		$(SCAN_HOOKS) flow-stamps
+		$(FLOW_ROOT)/flow/common/global_place_post.tcl $(SCAN_HOOKS) flow-stamps
 	$(flow_stamp)
 
 $(LANE_BUILD)/synth.done: $(LANE_BUILD)/stamps/synth.hash
@@ -67,7 +67,8 @@ $(LANE_BUILD)/place.done: $(LANE_BUILD)/global_place.done
 	$(call flow_orfs,lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	touch $@
 
-$(LANE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl flow-stamps
+$(LANE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl $(FLOW_ROOT)/flow/lane/post_cts.tcl \
+		$(FLOW_ROOT)/flow/lane/bank_clock.tcl $(FLOW_ROOT)/flow/common/balance_gates.tcl flow-stamps
 	$(flow_stamp)
 
 $(LANE_BUILD)/cts.done: $(LANE_BUILD)/place.done $(LANE_BUILD)/stamps/cts.hash
@@ -177,7 +178,7 @@ $(ENGINE_BUILD)/stamps/floorplan.hash: $(FLOW_ROOT)/flow/engine/macros.tcl $(FLO
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/stamps/place.hash: $(FLOW_ROOT)/flow/engine/pins.tcl $(FLOW_ROOT)/flow/common/connect_supplies.tcl \
-		$(SCAN_HOOKS) $(LANE_VIEWS)/scan_chains.txt flow-stamps
+		$(FLOW_ROOT)/flow/engine/global_place_post.tcl $(FLOW_ROOT)/flow/engine/west_ports.tcl $(SCAN_HOOKS) $(LANE_VIEWS)/scan_chains.txt flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl $(FLOW_ROOT)/flow/engine/post_cts.tcl \

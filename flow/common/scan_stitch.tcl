@@ -1,4 +1,4 @@
-# Scan chain stitch in placement order, run after global placement
+# Scan chain stitch in placement order, run after global placement once the pins are placed
 
 source [file join [file dirname [info script]] scan_clock.tcl]
 
@@ -128,6 +128,43 @@ proc scan_loads {net} {
   list $loads $buffers
 }
 
+# An unstitched SI holds its own QN, possibly behind buffers that timing-driven placement put on the QN net
+proc scan_own_output {inst} {
+  set net [[$inst findITerm SI] getNet]
+  set own [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    if {$net eq $own} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# Buffers left with no load once an SI leaves their net
+proc scan_drop_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$loads > 0 || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set buffer [$driver getInst]
+    set net [[$buffer findITerm A] getNet]
+    odb::dbNet_destroy [$driver getNet]
+    odb::dbInst_destroy $buffer
+  }
+}
+
 proc scan_location {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -157,7 +194,7 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[[$inst findITerm SI] getNet] ne [[$inst findITerm QN] getNet]} {
+  if {![scan_own_output $inst]} {
     utl::error FLW 811 "scan_stitch: [$inst getName] is already stitched"
   }
   if {![$inst isPlaced]} {
@@ -243,9 +280,8 @@ foreach entry $by_inner {
 }
 
 # Anchors
-# A lane's pins are not yet placed at this stage. Its scan ports stand on the east edge, so the lane is cut into
-# bands across y and each chain leaves and returns on that edge. At the top, a chain starts at its partition's
-# scan_out pin.
+# A lane's chain leaves and returns on its east edge, midway between its scan_in and scan_out pins, and unplaced
+# pins are taken to stand on that edge in chain order. At the top, a chain starts at its partition's scan_out pin.
 set anchors {}
 foreach entry $ports {
   lassign $entry chain port
@@ -396,8 +432,10 @@ foreach {chain members} $groups {
     }
     set inst $scan_inst($name)
     set input [$inst findITerm SI]
+    set old_net [$input getNet]
     $input disconnect
     $input connect $net
+    scan_drop_idle_buffers $old_net
     set net [scan_output_net $block [$inst findITerm QN] "scan_net_${chain}_$flop_count"]
     set previous $inst
     incr flop_count

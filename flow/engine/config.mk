@@ -43,11 +43,11 @@ export SYNTH_CANONICALIZE_TCL = $(COMMON_DIR)/synth_clock_gate.tcl
 export CLOCK_GATE_MAP = $(COMMON_DIR)/bce_clock_gate.v
 
 # Floorplan
-# 9220 sites by 922 rows, a 2:1 rectangle that holds two lanes and a 4.86 um channel on each side of a 104 um
+# 9410 sites by 941 rows, a 2:1 rectangle that holds two lanes and a 9.86 um channel on each side of a 104 um
 # spine. The lanes reach the south and north edges, so the core is the whole die, and rows.tcl keeps the spine's
 # rows a row short of both edges.
-export DIE_AREA = 0 0 497.88 248.94
-export CORE_AREA = 0 0 497.88 248.94
+export DIE_AREA = 0 0 508.14 254.07
+export CORE_AREA = 0 0 508.14 254.07
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 0.27
 export MACRO_ROWS_HALO_X = 1.0
@@ -73,16 +73,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Scan
-# Flops become scan flops after the floorplan, and the chains are stitched in placement order after the first
-# global placement
+# Flops become scan flops after the floorplan, and the chains are stitched in placement order after global
+# placement, once the pins are placed
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # The top evens its chains out against the lane's segments
 export SCAN_PARTITION_CHAINS = $(LANE_VIEWS)/scan_chains.txt
 
 # Placement and repair
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/west_ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export PLACE_DENSITY = 0.55

@@ -11,6 +11,9 @@ source [file join $engine_hooks .. common balance_gates.tcl]
 # Port budgets count from the built tree's mean arrival, so the constraints are read again first. The SRAMs' write
 # ports and the scan paths into the lanes' neighbours need thousands of hold buffers, more than the stock limit of
 # a fifth of the cells allows (RSZ-0060 in engine pass 5).
+# Hold repair may use the kit's delay cells, which the platform's list of unused cells bars with every other xp67
+# cell. Most hold misses at the tree are scan paths (3,081 of 3,824 endpoints at FF in engine-pass-9).
+unset_dont_use [get_lib_cells */HB*]
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement

@@ -40,11 +40,12 @@ export SYNTH_CANONICALIZE_TCL = $(COMMON_DIR)/synth_clock_gate.tcl
 export CLOCK_GATE_MAP = $(COMMON_DIR)/bce_clock_gate.v
 
 # Floorplan
-# 3600 sites by 450 rows, sized from the first synthesis for 54 to 55% at placement, which the tree and hold
-# repair take to about 58%. The SRAMs stand on the core's south edge and leave 37 um of rows above them. The core
-# stops one row short of the south and north edges, so that the outer rails keep their vias.
-export DIE_AREA = 0 0 194.4 122.04
-export CORE_AREA = 0 0.27 194.4 121.77
+# 3695 sites by 450 rows. Routed at 3600 sites, the lane landed at 58.7% (lane-routed-5) against the window of 56 to
+# 58%, so the core is 2.6% wider, for about 57% once routed. The SRAMs stand on the core's south edge and leave
+# 37 um of rows above them. The core stops one row short of the south and north edges, so that the outer rails
+# keep their vias.
+export DIE_AREA = 0 0 199.53 122.04
+export CORE_AREA = 0 0.27 199.53 121.77
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 1.0 0.27
 export MACRO_ROWS_HALO_X = 1.0
@@ -62,13 +63,12 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # Scan
-# Flops become scan flops after the floorplan, and the chains are stitched in placement order after the first
-# global placement
+# Flops become scan flops after the floorplan, and the chains are stitched in placement order after global
+# placement, once the pins are placed
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_replace.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 
 # Placement and repair
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export PLACE_DENSITY = 0.62
@@ -84,11 +84,11 @@ export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
 # Clock tree
 # The SRAMs block the H-tree's middle levels, whose wires then ran over 200 um unbuffered and skewed the register
 # tree by 200 ps after routing. Buffers every 20 um and balanced levels keep the branches alike. Port budgets
-# follow the built tree, so the SDC is read again before repair. Leaf clusters stay within 30 um, because one
-# far leaf's wire in the bank channel gave 300 ps of clock slew.
+# follow the built tree, so the SDC is read again before repair. The builder reaches the bank channels across the
+# SRAMs, so their sinks are then fed from buffers at the channels' north ends (bank_clock.tcl).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 20 -balance_levels \
 	-sink_clustering_max_diameter 30
 export LAYER_PARASITICS_FILE = $(LEVEL_DIR)/set_rc.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export FLOW_SDC = $(SDC_FILE)

@@ -15,7 +15,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 
 
 def read_chains(path):
-    """Chain number -> (flops of this level, partition instance, partition segment)."""
+    """Chain number -> (flops, inverting outputs), from a level's scan_chains.txt."""
     chains = {}
     current = None
     with open(path) as file:
@@ -25,13 +25,110 @@ def read_chains(path):
                 continue
             if words[0] == "chain":
                 current = int(words[1])
-                chains[current] = [0, None, None]
+                chains[current] = (0, 0)
             elif words[0] == "flop":
-                chains[current][0] += 1
+                flops, inverting = chains[current]
+                chains[current] = (flops + 1, inverting + (words[3] == "QN"))
             elif words[0] == "partition":
-                chains[current][1] = words[1]
-                chains[current][2] = int(words[2])
+                sys.exit("scan_shift: %s leaves out the cells of partition %s; give the DEF scan chains instead"
+                         % (path, words[1]))
     return chains
+
+
+def read_def_chains(path):
+    """Chain number -> (flops, inverting outputs), and the cells' names, from the SCANCHAINS section of a DEF file.
+
+    Each chain must run from PIN scan_in[k] to PIN scan_out[k] in one ORDERED list. A cell ( IN SI ) ( OUT QN )
+    is a scan flop and ( IN D ) ( OUT Q ) a lockup latch, which takes no shift cycle.
+    """
+    with open(path) as file:
+        text = "\n".join(line.split("#", 1)[0] for line in file)
+    tokens = text.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+    if "SCANCHAINS" not in tokens:
+        sys.exit("scan_shift: %s has no SCANCHAINS section" % path)
+    position = tokens.index("SCANCHAINS") + 3
+    chains = {}
+    names = []
+    while tokens[position] == "-":
+        name = tokens[position + 1]
+        position += 2
+        fields = {"common": {}, "cells": [], "groups": 0}
+        while tokens[position] != ";":
+            if tokens[position] != "+":
+                sys.exit("scan_shift: %s, chain %s: unexpected %s" % (path, name, tokens[position]))
+            keyword = tokens[position + 1]
+            position += 2
+            if keyword in ("START", "STOP"):
+                if tokens[position] != "PIN":
+                    sys.exit("scan_shift: %s, chain %s does not %s at a port" % (path, name, keyword.lower()))
+                fields[keyword] = tokens[position + 1]
+                position += 2
+            elif keyword == "PARTITION":
+                position += 3 if tokens[position + 1] == "MAXBITS" else 1
+            elif keyword in ("COMMONSCANPINS", "ORDERED"):
+                pins = fields["common"]
+                if keyword == "ORDERED":
+                    fields["groups"] += 1
+                while tokens[position] not in ("+", ";"):
+                    if tokens[position] != "(":
+                        pins = dict(fields["common"])
+                        fields["cells"].append(pins)
+                        names.append(tokens[position])
+                        position += 1
+                        continue
+                    direction, pin = tokens[position + 1], tokens[position + 2]
+                    if tokens[position + 3] != ")" or direction not in ("IN", "OUT"):
+                        sys.exit("scan_shift: %s, chain %s: cannot read ( %s %s" % (path, name, direction, pin))
+                    pins[direction] = pin
+                    position += 4
+            else:
+                sys.exit("scan_shift: %s, chain %s: %s is not supported" % (path, name, keyword))
+        position += 1
+
+        match = re.match(r"scan_in\[(\d+)\]$", fields.get("START", ""))
+        if match is None or fields.get("STOP") != "scan_out[%s]" % match.group(1) or fields["groups"] != 1:
+            sys.exit("scan_shift: %s, chain %s must run in one ORDERED list from a scan_in port to its scan_out"
+                     % (path, name))
+        flops = 0
+        inverting = 0
+        for pins in fields["cells"]:
+            kind = (pins.get("IN"), pins.get("OUT"))
+            if kind == ("SI", "QN"):
+                flops += 1
+                inverting += 1
+            elif kind != ("D", "Q"):
+                sys.exit("scan_shift: %s, chain %s: a cell with pins %s is neither a scan flop nor a lockup latch"
+                         % (path, name, kind))
+        chains[int(match.group(1))] = (flops, inverting)
+    if tokens[position:position + 2] != ["END", "SCANCHAINS"]:
+        sys.exit("scan_shift: %s: the SCANCHAINS section does not end where expected" % path)
+    return chains, names
+
+
+def read_instances(netlist):
+    """Names of the instances in a netlist written by OpenROAD, without the escapes."""
+    names = set()
+    with open(netlist) as file:
+        for line in file:
+            match = re.match(r"\s*\w+\s+\\?(\S+)\s*\(", line)
+            if match:
+                names.add(match.group(1))
+    return names
+
+
+def check_names(names, netlist, partition_netlist):
+    """Every cell of the definitions is an instance of the netlists, lane cells through their partition."""
+    top = read_instances(netlist)
+    inner = read_instances(partition_netlist) if partition_netlist else set()
+    missing = []
+    for name in names:
+        name = name.replace("\\", "")
+        partition, _, rest = name.partition("/")
+        if name not in top and not (partition in top and rest in inner):
+            missing.append(name)
+    if missing:
+        sys.exit("scan_shift: %d cells of the definitions are not in the netlists, %s first"
+                 % (len(missing), missing[0]))
 
 
 def read_ports(netlist, module):
@@ -113,24 +210,24 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains", required=True, help="scan_chains.txt of one level, or a DEF with SCANCHAINS")
     parser.add_argument("--partition-netlist")
-    parser.add_argument("--partition-chains")
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--work", required=True)
     arguments = parser.parse_args()
     arguments.work = os.path.abspath(arguments.work)
     os.makedirs(arguments.work, exist_ok=True)
 
-    # Expected lengths
-    chains = read_chains(arguments.chains)
-    inner = read_chains(arguments.partition_chains) if arguments.partition_chains else {}
-    length = {}
-    for chain, (flops, partition, segment) in chains.items():
-        if partition is not None and segment not in inner:
-            sys.exit("scan_shift: chain %d passes %s segment %d, which the partition's definitions lack"
-                     % (chain, partition, segment))
-        length[chain] = flops + (inner[segment][0] if partition is not None else 0)
+    # Expected lengths and inversions
+    with open(arguments.chains) as file:
+        is_def = "SCANCHAINS" in file.read()
+    if is_def:
+        chains, names = read_def_chains(arguments.chains)
+        check_names(names, arguments.netlist, arguments.partition_netlist)
+    else:
+        chains = read_chains(arguments.chains)
+    length = {chain: flops for chain, (flops, inverting) in chains.items()}
+    chain_inversion = {chain: inverting % 2 for chain, (flops, inverting) in chains.items()}
 
     ports = read_ports(arguments.netlist, arguments.top)
     width = ports["scan_in"][1]
@@ -170,13 +267,13 @@ def main():
         sys.exit("scan_shift: the simulation gave %d of %d samples" % (len(samples), cycles))
 
     # Check
-    # After a chain's length in flops, scan_out shows scan_in of that many cycles before, inverted once per flop
+    # After a chain's length in flops, scan_out shows scan_in of that many cycles before, inverted once per QN
     failed = 0
     for chain in sorted(length):
         flops = length[chain]
         errors = []
         for cycle in range(flops, cycles):
-            expected = str(pattern[cycle - flops][chain] ^ (flops % 2))
+            expected = str(pattern[cycle - flops][chain] ^ chain_inversion[chain])
             seen = samples[cycle][chain]
             if seen != expected:
                 errors.append((cycle, seen, expected))

@@ -13,7 +13,8 @@ TAP_RUNS = \
   bist:+test=bist+seed=2 \
   bist_random_clocks:+test=bist+seed=6+random_clocks \
   resets:+test=resets+seed=3 \
-  resets_random_clocks:+test=resets+seed=4+random_clocks
+  resets_random_clocks:+test=resets+seed=4+random_clocks \
+  example:+test=example+seed=7
 
 .PHONY: tap
 tap: $(BUILD_DIR)/Vtap_tb

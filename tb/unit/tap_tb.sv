@@ -281,6 +281,24 @@ module tap_tb;
     if (rst_n && staging_bist_select && !owner_bist) fail("collars selected without a grant");
   end
 
+  // BIST timing
+  longint clk_cycle = 0;
+  longint grant_cycle = -1;
+  longint finished_cycle = -1;
+  realtime finished_time = 0.0;
+  realtime result_done_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_cycle++;
+    if (bist_grant) grant_cycle = clk_cycle;
+    if (bist_finished) begin
+      finished_cycle = clk_cycle;
+      finished_time = $realtime;
+    end
+  end
+
+  always @(posedge tap_bist_result[0]) result_done_time = $realtime;
+
   // JTAG driver: TMS and TDI change on the falling edge, TDO is sampled on the rising edge
   task automatic clock_tap(input bit tms, input bit tdi, output bit tdo);
     @(negedge tck);
@@ -513,6 +531,99 @@ module tap_tb;
     expect_result(result, '0, '0, 1'b0);
   endtask
 
+  // Worked example of the interface description
+  // The bit table of the example is read from the document itself, so that the text and the bench cannot part.
+  // A bit string holds 0 and 1, "_" as a separator, and "{n}" after a bit for n of that bit.
+  function automatic bit expand(input string text, output bit bits[$]);
+    bits = {};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] == "0" || text[i] == "1") begin
+        bits.push_back(text[i] == "1");
+      end else if (text[i] == "{" && bits.size() > 0) begin
+        int close;
+        int count;
+        close = i + 1;
+        while (close < text.len() && text[close] != "}") close++;
+        count = text.substr(i + 1, close - 1).atoi();
+        if (close == text.len() || count < 1) return 1'b0;
+        repeat (count - 1) bits.push_back(bits[bits.size() - 1]);
+        i = close;
+      end else if (text[i] != "_") begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_example();
+    string path = "doc/interface.rst";
+    string line;
+    string tms_text;
+    string tdi_text;
+    string tdo_text;
+    bit tms[$];
+    bit tdi[$];
+    bit tdo[$];
+    bit seen;
+    int file;
+    int rows = 0;
+    int bits_driven = 0;
+    int borders = 0;
+    bit in_table = 1'b0;
+
+    void'($value$plusargs("interface=%s", path));
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+
+    // The example starts in Test-Logic-Reset with a BIST ready to find one stuck bit
+    staging_stuck_macro = 1;
+    staging_stuck_address = 201;
+    staging_stuck_bit = 100;
+    staging_stuck_value = 1'b1;
+    repeat (5) clock_tap(1'b1, 1'b0, seen);
+
+    while ($fgets(line, file) != 0) begin
+      if (!in_table) begin
+        if ($sscanf(line, "%s %s %s", tms_text, tdi_text, tdo_text) == 3 && tms_text == "TMS" &&
+            tdi_text == "TDI" && tdo_text == "TDO") begin
+          in_table = 1'b1;
+        end
+        continue;
+      end
+      if (line.len() >= 3 && line.substr(0, 2) == "===") begin
+        borders++;
+        if (borders == 2) break;
+        continue;
+      end
+      if (line.len() == 0 || line[0] == " " || line[0] == "\n") continue;
+      if ($sscanf(line, "%s %s %s", tms_text, tdi_text, tdo_text) != 3 || !expand(tms_text, tms) ||
+          !expand(tdi_text, tdi) || !expand(tdo_text, tdo) || tms.size() != tdi.size() ||
+          tms.size() != tdo.size()) begin
+        fail($sformatf("example row %0d cannot be read: %s", rows + 1, line));
+        break;
+      end
+      rows++;
+      foreach (tms[i]) begin
+        clock_tap(tms[i], tdi[i], seen);
+        if (seen !== tdo[i]) begin
+          fail($sformatf("example row %0d, bit %0d: TDO %b, documented %b", rows, i, seen, tdo[i]));
+        end
+      end
+      bits_driven += tms.size();
+    end
+    $fclose(file);
+    starts++;
+    staging_stuck_macro = -1;
+
+    if (rows == 0 || borders != 2) fail($sformatf("no complete example table in %s", path));
+    $display("example: %0d rows, %0d tck cycles from %s", rows, bits_driven, path);
+    $display("example: BIST ran %0d clk cycles from the grant to bist_finished", finished_cycle - grant_cycle);
+    $display("example: done reached the TAP %0.1f ns after bist_finished", result_done_time - finished_time);
+  endtask
+
   // Resets of either side during a BIST and during the result's crossing
   task automatic test_resets(input int rounds);
     logic [183:0] result;
@@ -605,6 +716,7 @@ module tap_tb;
       "tap": test_tap();
       "bist": test_bist();
       "resets": test_resets(rounds);
+      "example": test_example();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
