@@ -741,7 +741,27 @@ those layers, such a mesh has about 0.4 x 25 / 1.6 = 6.3 ohms a square, and the 
 through it gives most of the drop. The deck allows M8 and M9 wires of 2 um at most, so the straps are now
 1.8 um wide every 10 um for each net, about 2.2 ohms a square, which should take the spreading drop down by
 about two thirds. VDD straps run under the bumps' centres and VSS straps 5 um either side of them, so a VDD
-bump feeds one strap and a VSS bump two. The new grid has not yet been through sign-off.
+bump feeds one strap and a VSS bump two.
+
+To see where the drop builds up, flow/engine/grid_model.py solves a resistive model of one rail's straps above
+M6: M9, M8 and M7 strap by strap at 1 um steps, the vias at their crossings, the bump points as sources, each
+lane's current drawn evenly where M7 crosses it and the spine's current evenly over the spine. With engine-pass-8's
+grid, outline and load it gives 5.7% on VSS at the worst M7 point, against 5.9% in that run's sign-off, of
+which 4.2% builds up in M9 and M8 and 1.5 points in the M7 straps over the lanes (the first row, on the first outline). The worst point is at a lane's south
+edge, where M7 runs 10 um past the last M8 strap.
+
+================================================ ============== ============== ==============
+Grid (VSS, engine-pass-8's load)                 M9             M8             M7 (worst)
+================================================ ============== ============== ==============
+M8, M9 1.6 um / 25 um, M7 0.544 um / 10.8 um      4.0%           4.2%           5.7%
+M8, M9 1.8 um / 10 um, M7 0.544 um / 10.8 um      1.5%           1.6%           1.9%
+M8, M9 1.8 um / 10 um, M7 1.0 um / 10.8 um        1.4%           1.4%           1.7%
+M8, M9 1.8 um / 10 um, M7 1.6 um / 10.8 um        1.3%           1.3%           1.5%
+================================================ ============== ============== ==============
+
+The M7 straps are therefore 1.6 um wide. The top's signals used 11% of M7's tracks in engine-pass-9, so the wider
+straps cost little. The model leaves out the drop in the vias below M7 and inside the lanes, so it is an
+estimate, and the grid has not yet been through sign-off.
 
 Floorplan
 ---------

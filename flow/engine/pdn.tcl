@@ -14,7 +14,10 @@ add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# M7 carries the lanes' current from the M8 straps down to their M6 straps. At 0.544 um it added 1.5 points of
+# drop in a resistive model of the grid above M6 (5.8% in all against 5.9% in engine-pass-8's sign-off), and the
+# top's signals use a tenth of its tracks, so the straps are 1.6 um wide.
+add_pdn_stripe -grid engine -layer M7 -width 1.6 -spacing 0.128 -pitch 10.8 -offset 2.0
 
 # M8 and M9 carry power only. Straps of 1.6 um every 25 um dropped 4.7% on VDD and 5.9% on VSS (engine-pass-8),
 # about three times the engine's share, since that mesh has about 6 ohms a square against the bumps' 16 mA each.
