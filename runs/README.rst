@@ -35,6 +35,8 @@ engine-pass-6                     9f28fcf   detailed route  -56.0 *   -5,944 *  
 engine-pass-7                     bfa85c3   detailed route  -43.4 *   -135 *     not read   0         18 **   void: placed on lane-routed-2's pins
 engine-pass-8 (sign-off)          4707060*  GDS, sign-off   -158.2    -1,375     -88.6      0         0 **    52,113 top cells (synthesis), 88% of die
 engine-trial-9 (own folders)      63a0573   global route    -32.5 *   -1,092 *   +10.0 *    0         n/a     pass-8's netlist, lane-routed-3's views
+lane-bank-trial (own folders)     574b35c*  tree            -19.3 *   -42.2 *    +10.0 *    n/a       n/a     2,233 hold buffers, 7,747.5 um2 cells
+engine-pass-9 (own folders)       574b35c   global route    -36.0     -67.4      -80.8 **   0         n/a     56,195 cells, 11,296 hold buffers
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -120,3 +122,6 @@ engine-first-pass after placement, both drawn by scripts/layout_picture.py. In t
 west edge, with the banks' collars and read registers between and beside them, and the datapath fills the
 rest toward the pins on the east edge; cells are coloured by module. In the engine the four lanes (dark) stand
 around the spine, whose four SRAMs stand in two columns with the top's logic on both sides.
+In the lane-bank-trial row, 574b35c* is that commit with the bank channel hook in the working tree, on
+lane-routed-5's placement, and * the tree stage's repair with balanced gates and the delay cells. In the
+engine-pass-9 row, ** is the hold at global route before any repair there (flow mode).
