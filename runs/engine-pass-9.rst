@@ -26,7 +26,7 @@ estimates (flow/common/mode_timing.tcl), slow corner:
 ================================  =====================================  ======================================
                                   engine-pass-8                          this pass
 ================================  =====================================  ======================================
-setup after global route          -231.9 ps (AHB inputs across the lanes) -36.0 ps, TNS -67.4 ps
+setup after global route          -231.9 ps (AHB inputs)                 -36.0 ps, TNS -67.4 ps
 hold at global route (not         n/a                                    -80.8 ps, TNS -7,935 ps
 repaired there)
 capture and shift, setup          -274 ps on ``scan_en`` (sign-off)      +100.5 ps
