@@ -36,7 +36,7 @@ cycle table, request_seen stuck at 0                    not killed: the tap_bist
                                                         mutant passes it; the mutant shows at the ports only in a
                                                         table write that meets a BIST start, whose outcome the
                                                         interface does not give (see below)
-register file, table_high_hit stuck at 1 in the        killed by the registers run: a TABLE_DATA_HI read after an
+register file, table_high_hit stuck at 1 in the         killed by the registers run: a TABLE_DATA_HI read after an
 table read command                                      ID read must answer for its own entry (see below)
 collector, bit 10 of call_slot in beat_after_next       not killed: a 4,361-cluster run with write back-pressure
                                                         and a stopped write channel passed on both copies with the
