@@ -9,7 +9,9 @@
 set tap_radius 60.0
 set tap_slack 3.0
 set tap_fanout_limit 12
-set tap_buffer BUFx4_ASAP7_75t_L
+# A tap buffer drives the wire from the tree net to its gate. BUFx4 gave 100 ps of slew at the AXI write entry
+# gates over 21 fF, which raised the gates' setup time to 85 ps and made them the worst setup paths (engine-pass-9).
+set tap_buffer BUFx12f_ASAP7_75t_L
 set tap_delay 30.0
 
 # Nets, registers, gates and SRAMs reached from a clock net through buffers and inverters
