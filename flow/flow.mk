@@ -238,6 +238,10 @@ $(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/route.done
 # repair sees the functional and the shift paths together.
 ENGINE_ECO_SDC ?= $(FLOW_ROOT)/constraints/engine_flow.sdc
 ENGINE_ECO_SETUP ?= 0
+# A new session's incremental global route first finds pin access and routes the whole engine globally again,
+# which the route stage does in 10.6 and 4.6 minutes on 6 threads (engine-pass-9). engine-pass-8's round on
+# 2 threads was still there after 50 minutes, so the stage runs on a pinned 12 threads.
+ENGINE_ECO_CORES ?= 12
 ENGINE_BASE = $(ENGINE_BUILD)/results/asap7/engine/base
 ENGINE_ECO = $(ENGINE_BUILD)/results/asap7/engine/eco
 
@@ -248,8 +252,8 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/eco
 	mkdir -p $(ENGINE_ECO)
 	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO)/5_route.sdc
 	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO)/6_1_fill.sdc
-	$(call flow_orfs,engine) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl \
-		RUN_LOG_NAME_STEM=eco ECO_INPUT=$(ENGINE_BASE)/6_final.odb ECO_SDC=$(ENGINE_ECO_SDC) \
+	$(call flow_orfs,engine) FLOW_VARIANT=eco NUM_CORES=$(ENGINE_ECO_CORES) run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_INPUT=$(ENGINE_BASE)/6_final.odb ECO_SDC=$(ENGINE_ECO_SDC) \
 		ECO_SETUP=$(ENGINE_ECO_SETUP) ECO_OUTPUT=$(ENGINE_ECO)/6_1_fill.odb
 	$(call flow_orfs,engine) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(call flow_orfs,engine) FLOW_VARIANT=eco $(ENGINE_GDS_ARGS) do-gds
