@@ -85,7 +85,7 @@ $(ENGINE_RESULTS)/bce_engine_scan.def: $(FLOW_BUILD)/engine/finish.done $(FLOW_B
 	SCAN_ENGINE_DB=$(ENGINE_RESULTS)/6_final.odb SCAN_LANE_DB=$(LANE_FINAL)/6_final.odb SCAN_CHAINS_DEF=$@ \
 		openroad -exit -no_init flow/common/write_scan_chains.tcl
 
-handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef $(ENGINE_RESULTS)/bce_engine_scan.def
+handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef $(ENGINE_RESULTS)/bce_engine_scan.def engine-views
 	mkdir -p $(HANDOFF)/engine $(HANDOFF)/lane
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
 	cp $(ENGINE_RESULTS)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef
@@ -93,7 +93,9 @@ handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef 
 	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/engine/bce_engine.spef
 	cp $(ENGINE_RESULTS)/bce_engine_scan.def $(HANDOFF)/engine/bce_engine_scan.def
 	cp constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc \
-		constraints/engine_capture.sdc constraints/engine_mbist.sdc $(HANDOFF)/engine/
+		constraints/engine_capture.sdc constraints/engine_mbist.sdc constraints/engine_view.sdc $(HANDOFF)/engine/
+	cp $(ENGINE_RESULTS)/bce_engine_slow.lib $(ENGINE_RESULTS)/bce_engine_fast.lib \
+		$(ENGINE_RESULTS)/bce_engine_typical.lib $(HANDOFF)/engine/
 	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/bce_lane.gds
 	cp $(LANE_RESULTS)/bce_lane.lef $(HANDOFF)/lane/bce_lane.lef
 	cp $(LANE_RESULTS)/bce_lane_slow.lib $(LANE_RESULTS)/bce_lane_fast.lib $(LANE_RESULTS)/bce_lane_typical.lib \

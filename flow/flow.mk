@@ -156,7 +156,7 @@ lane-abstract: $(LANE_BUILD)/abstract.done
 ENGINE_BUILD = $(FLOW_BUILD)/engine
 ENGINE_RTL ?= $(filter-out %/bce_lane.sv %/bce_lane_%,$(wildcard $(FLOW_ROOT)/rtl/*.sv))
 export ENGINE_RTL
-ENGINE_SDC = $(wildcard $(FLOW_ROOT)/constraints/engine*.sdc)
+ENGINE_SDC = $(filter-out %/engine_view.sdc,$(wildcard $(FLOW_ROOT)/constraints/engine*.sdc))
 LANE_VIEWS = $(LANE_BUILD)/results/asap7/lane/base
 
 # Synthesis reads the lane's interface only, so the lane's views first count at the floorplan (LEF) and the
@@ -259,7 +259,23 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/eco
 	$(call flow_orfs,engine) FLOW_VARIANT=eco $(ENGINE_GDS_ARGS) do-gds
 	touch $@
 
-.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-eco
+# Engine timing models for chip integration
+# Written from the final database against the lane's final views, one corner a session, since with several
+# loaded the fast model takes the slow clock-to-output
+engine_view = $(MAKE) --no-print-directory -C $(ORFS_HOME) run \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/engine/config.mk WORK_HOME=$(ENGINE_BUILD) NUM_CORES=$(NUM_CORES) \
+	RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/timing_view.tcl RUN_LOG_NAME_STEM=view_$(1) VIEW_CORNER=$(1) \
+	VIEW_SOURCE=6_final
+
+$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/finish.done $(LANE_VIEW_FILES) \
+		$(FLOW_ROOT)/flow/engine/timing_view.tcl $(FLOW_ROOT)/constraints/engine_view.sdc
+	$(call engine_view,slow)
+	$(call engine_view,fast)
+	$(call engine_view,typical)
+	touch $@
+
+.PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-eco \
+	engine-views
 engine-synth: $(ENGINE_BUILD)/synth.done
 engine-floorplan: $(ENGINE_BUILD)/floorplan.done
 engine-global-place: $(ENGINE_BUILD)/global_place.done
@@ -268,3 +284,4 @@ engine-cts: $(ENGINE_BUILD)/cts.done
 engine-route: $(ENGINE_BUILD)/route.done
 engine-final: $(ENGINE_BUILD)/finish.done
 engine-eco: $(ENGINE_BUILD)/eco.done
+engine-views: $(ENGINE_BUILD)/views.done
