@@ -629,13 +629,14 @@ Lane area
 
 A lane's cells take about 6,600 um2 in the first synthesis, against 3,800 um2 estimated, and its four SRAMs
 4 x 16.72 x 84 = 5,618 um2. With taps and the placement's repair buffers the placed lane holds about
-12,950 um2. After placement the clock tree, its hold repair and the slew and timing repair at global route add
-about 900 um2 of cells, about four points of utilisation. The first core of 194.4 x 122.04 um (3,600 sites) held
-54.8% after placement and 58.7% once routed (lane-routed-5), just over the window of 56 to 58%. The lane is
-therefore 199.53 x 122.04 um (3,695 sites by 450 rows, the outer rows left empty), whose core of 24,243 um2
-holds about 53.4% after placement and should land near 57% once routed. Utilisation counts cells, taps and
-macros over the core, without fill and decap, and is measured on the final routed database, where it must lie
-within 56 to 58%.
+12,950 um2. The lane is 194.4 x 122.04 um (3,600 sites by 450 rows, the outer rows left empty), whose core of
+23,620 um2 holds about 54.8% after placement. In lane-routed-5 the clock tree, its hold repair and the slew
+and timing repair at global route added about 900 um2 of cells and it routed at 58.7%, just over the window
+of 56 to 58%. Since then the bank channels have their own clock, hold repair may use the kit's delay cells and
+the scan chains are stitched after global placement, and a trial on a core 2.6% wider (lane-routed-6) went
+from 53.4% placed to 55.7% at global route, under the window. On 3,600 sites the same growth lands at about
+57%. Utilisation counts cells, taps and macros over the core, without fill and decap, and is measured on the
+final routed database, where it must lie within 56 to 58%.
 
 The top's region is sized by its SRAMs, pins and routing rather than by that rule, and its utilisation is
 reported.
@@ -729,7 +730,7 @@ inside a lane. A lane's straps are fed from above over its whole area, so its ow
 by estimate) and 0.4% leaves a factor of two. The engine's share is the larger because the current of all
 four lanes passes through its straps.
 
-The load is estimated at 170 mW, 1.3 W/mm2 over the 0.129 mm2 die: 97 mW of SRAM (19 x 5 mW + 2 mW) and the
+The load is estimated at 170 mW, 1.4 W/mm2 over the 0.124 mm2 die: 97 mW of SRAM (19 x 5 mW + 2 mW) and the
 rest mostly clock and datapath. At 0.7 V that is 243 mA. Bumps sit in a VDD and VSS checkerboard at 50 um
 pitch, one per rail per 5,000 um2, so about 25 per rail and 10 mA per bump. The M8 and M9 straps are sized
 by hand for that current. With these SRAM figures the workload is the higher load, and the BIST load is
@@ -768,22 +769,22 @@ Floorplan
 
 The engine's outline may take at most 130,000 um2: that is what lanes at 56% utilization give beside a 104 um
 spine in a 2:1 outline, so a lane that lands at the bottom of its utilization window still fits.
-The engine is a 2:1 rectangle of 508.14 x 254.07 um (0.129 mm2, 129,103 um2, 9,410 sites by 941 rows) with lanes
-of 199.53 x 122.04 um. The top's own region is a vertical spine about 104 um wide down the middle. The four
+The engine is a 2:1 rectangle of 497.88 x 248.94 um (0.124 mm2, 123,942 um2, 9,220 sites by 922 rows) with
+lanes of 194.4 x 122.04 um. The top's own region is a vertical spine about 104 um wide down the middle. The four
 lanes stand two on each side of it, with their pins on the edge that faces the spine.
 
 =========== ============ ============= ================ ===========================
 Instance    Position     Orientation   Pin edge         Origin (um)
 =========== ============ ============= ================ ===========================
 u_lane0     south-west   R0            east             (5.022, 0)
-u_lane1     north-west   R0            east             (5.022, 131.904)
-u_lane2     south-east   MY            west             (308.61, 0)
-u_lane3     north-east   MY            west             (308.61, 131.904)
+u_lane1     north-west   R0            east             (5.022, 126.72)
+u_lane2     south-east   MY            west             (303.48, 0)
+u_lane3     north-east   MY            west             (303.48, 126.72)
 =========== ============ ============= ================ ===========================
 
-The width is 5.022 + 199.53 + 104.058 + 199.53 = 508.14 um. The north lanes stand on the grid that their pins'
-M4 and M6 tracks share (0.192 um), and the highest such place inside the die is 131.904 um, so a channel of
-9.86 um separates the two lanes on each side and 0.13 um is left above the north lanes.
+The width is 5.022 + 194.4 + 104.058 + 194.4 = 497.88 um. The north lanes stand on the grid that their pins'
+M4 and M6 tracks share (0.192 um), and the highest such place inside the die is 126.72 um, so a channel of
+4.68 um separates the two lanes on each side and 0.18 um is left above the north lanes.
 
 The west lanes stand 5 um in from the west edge. The AHB-Lite, TAP, scan and interrupt pins stand on M4 and
 M6 in a 60 um band of the west edge centred on the west channel, and their wires reach the spine through the

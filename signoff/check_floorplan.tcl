@@ -278,9 +278,9 @@ foreach inst [$block getInsts] {
 note "keep-outs of [um $halo_x] by [um $halo_y] um: $intruders cells inside"
 
 # Utilization
-# Cells, taps and macros over the core. The tree, hold repair and the repair at global route add about four
-# points before the routed figure, which must land within 56 to 58% (lane-routed-5 went from 54.8% placed to 58.7%
-# routed), so placement is held to 52 to 54.5%.
+# Cells, taps and macros over the core. The tree, hold repair and the repair at global route add about two and a
+# half points before the routed figure, which must land within 56 to 58% (lane-routed-6: 53.4% placed, 55.7% at
+# global route), so placement is held to 53.5 to 56%.
 set area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -292,8 +292,8 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $area / $core_area}]
 note [format "utilization %.1f%% of %.0f um2" $utilization [expr {$core_area / [$block getDbUnitsPerMicron] ** 2}]]
-if {$level eq "lane" && ($utilization < 52.0 || $utilization > 54.5)} {
-  fail [format "lane utilization %.1f%% is outside 52 to 54.5%%" $utilization] utilization
+if {$level eq "lane" && ($utilization < 53.5 || $utilization > 56.0)} {
+  fail [format "lane utilization %.1f%% is outside 53.5 to 56%%" $utilization] utilization
 }
 
 # Scan chains
