@@ -352,6 +352,34 @@ foreach inst [$block getInsts] {
   incr relocated
 }
 puts "bank clock: $relocated tree buffers moved out of the channels"
+
+# The tree builder's dummy loads in a channel go beside their driver, or their wire crosses the SRAMs
+set dummies 0
+foreach inst [$block getInsts] {
+  if { ![string match clkload* [$inst getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set inside 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if { [::bank_um $x] > $x0 - 1.0 && [::bank_um $x] < $x1 + 1.0 && [::bank_um $y] < $y1 } {
+      set inside 1
+    }
+  }
+  set input "NULL"
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isInputSignal] } {
+      set input $iterm
+    }
+  }
+  if { !$inside || $input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL" } {
+    continue
+  }
+  $inst setLocation {*}[[[[$input getNet] getFirstOutput] getInst] getLocation]
+  incr dummies
+}
+puts "bank clock: $dummies dummy loads moved out of the channels"
 global_connect
 estimate_parasitics -placement
 
