@@ -27,6 +27,7 @@ lane-routed-2 (sign-off)          f1c1d43   GDS, sign-off   -4.3      -37       
 lane-routed-3 (sign-off)          a674917   GDS, sign-off   -2.1      -2.6       +0.3       0         0       57.63% util, pins 0.095 um off straps
 lane-routed-4                     60c2161   GDS             -48.7 *   -7,891 *   -81.7 *    0         0 **    not used: 15 um leaf clusters
 lane-routed-5 (sign-off)          e3171c2   GDS, sign-off   -10.3     -281       -108.8     0         0       58.70% util (goal missed), frozen RTL
+lane-routed-6                     1bc743a   global route    -43.3 *   -9,876 *   +10.0 *    0         n/a     55.69% util at global route, stopped
 engine-pass-2                     7e4fa92   detailed route  +19.9 *   0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 engine-pass-3                     e1e5e1d   detailed route  -378.5 *  -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
 engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *   -80.8 *    0         n/a     55,364 top cells, 8,231 hold buffers
@@ -125,3 +126,5 @@ around the spine, whose four SRAMs stand in two columns with the top's logic on 
 In the lane-bank-trial row, 574b35c* is that commit with the bank channel hook in the working tree, on
 lane-routed-5's placement, and * the tree stage's repair with balanced gates and the delay cells. In the
 engine-pass-9 row, ** is the hold at global route before any repair there (flow mode).
+In the lane-routed-6 row, * is the global route stage's report (flow mode); the run was stopped in detailed
+routing once its utilization was read.
