@@ -200,10 +200,15 @@ dict for {key iterms} $groups {
   set iterms [lsort -command {apply {{a b} {
     expr { [lindex [::bank_xy $a] 1] < [lindex [::bank_xy $b] 1] ? 1 : -1 } }}} $iterms]
 
-  # Sinks in clusters along the channel, north first
+  # Sinks in clusters along the channel, north first. Each SRAM's clock pin (25 fF) has a leaf of its own: two
+  # of them on one leaf with 22 registers gave 68 ps of clock slew at TT (lane-routed-7).
   set leaves {}
   set leaf {}
   foreach iterm $iterms {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend leaves [list $iterm]
+      continue
+    }
     set y [lindex [::bank_xy $iterm] 1]
     if { [llength $leaf] == $leaf_fanout || ([llength $leaf] > 0 && $leaf_top - $y > $leaf_span) } {
       lappend leaves $leaf
@@ -214,7 +219,9 @@ dict for {key iterms} $groups {
     }
     lappend leaf $iterm
   }
-  lappend leaves $leaf
+  if { [llength $leaf] > 0 } {
+    lappend leaves $leaf
+  }
   set mouth_net [::bank_net "bank_clock_${serial}_mouth"]
   set mouth [::bank_buffer $buffer_master "bank_clock_${serial}_mouth" $x [expr { $y1 + $mouth_offset }] $root $mouth_net]
   set leaf_count 0
