@@ -28,6 +28,7 @@ lane-routed-3 (sign-off)          a674917   GDS, sign-off   -2.1      -2.6      
 lane-routed-4                     60c2161   GDS             -48.7 *   -7,891 *   -81.7 *    0         0 **    not used: 15 um leaf clusters
 lane-routed-5 (sign-off)          e3171c2   GDS, sign-off   -10.3     -281       -108.8     0         0       58.70% util (goal missed), frozen RTL
 lane-routed-6                     1bc743a   global route    -43.3 *   -9,876 *   +10.0 *    0         n/a     55.69% util at global route, stopped
+lane-routed-7 (sign-off)          60fe29b   GDS, sign-off   +24.8     0          +0.2       0         0       57.19% util, OPEN: clock slew (8 pins)
 engine-pass-2                     7e4fa92   detailed route  +19.9 *   0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 engine-pass-3                     e1e5e1d   detailed route  -378.5 *  -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
 engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *   -80.8 *    0         n/a     55,364 top cells, 8,231 hold buffers

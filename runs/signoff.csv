@@ -16,18 +16,18 @@ engine,setup_slack_ns,-0.2954
 engine,synth_cells,55356
 engine,timed_endpoints,118924
 engine,wire_length_um,629616
-lane,bench_bist_end_ns,25331
+lane,bench_bist_end_ns,25351
 lane,bench_bist_start_ns,20181
 lane,bench_clusters_per_kcycle,500
-lane,cell_area_um2,8150.37
+lane,cell_area_um2,7795.88
 lane,core_area_um2,23619.6
 lane,die_area_um2,23724.6
 lane,excepted_endpoints,0
 lane,exceptions,6
-lane,hold_slack_ns,-0.108804
+lane,hold_slack_ns,0.000242
 lane,period_ns,0.909
-lane,power_mw,56.6747
-lane,setup_slack_ns,-0.010302
+lane,power_mw,56.325
+lane,setup_slack_ns,0.024809
 lane,synth_cells,53682
 lane,timed_endpoints,79500
-lane,wire_length_um,370895
+lane,wire_length_um,347877
