@@ -39,6 +39,7 @@ engine-pass-8 (sign-off)          4707060*  GDS, sign-off   -158.2    -1,375    
 engine-trial-9 (own folders)      63a0573   global route    -32.5 *   -1,092 *   +10.0 *    0         n/a     pass-8's netlist, lane-routed-3's views
 lane-bank-trial (own folders)     574b35c*  tree            -19.3 *   -42.2 *    +10.0 *    n/a       n/a     2,233 hold buffers, 7,747.5 um2 cells
 engine-pass-9 (own folders)       574b35c   global route    -36.0     -67.4      -80.8 **   0         n/a     56,195 cells, 11,296 hold buffers
+engine-pass-10 (own folders)      8709b03   global route    -52.8 *   -4,451 *   -19.0 *    stopped   n/a     4,344 hold buffers, no convergence
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -129,3 +130,5 @@ lane-routed-5's placement, and * the tree stage's repair with balanced gates and
 engine-pass-9 row, ** is the hold at global route before any repair there (flow mode).
 In the lane-routed-6 row, * is the global route stage's report (flow mode); the run was stopped in detailed
 routing once its utilization was read.
+In the engine-pass-10 row, * is the repair after the tree (flow mode); global routing was stopped after four
+rounds of extra iterations without removing its overflow.
