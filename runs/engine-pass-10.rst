@@ -30,7 +30,21 @@ Global routing
 
 Global routing did not converge. After the first 30 extra iterations it took the non-default rules off clock
 nets "to reduce congestion" (GRT-0273) and started again, four times in 40 minutes, where the ninth pass
-routed in 4.6 minutes with no overflow. The one change of the grid between the two passes is the M7 straps,
-1.6 um wide against 0.544 um: M7's routing resources fell from 473,806 to 371,929, and the top's vertical
-wires through the spine use M7. The run was stopped. A global route of the tree database with
-``-allow_congestion`` was started to read where the overflow lies.
+routed in 4.6 minutes with no overflow. The run was stopped.
+
+A global route of the tree database with five extra iterations and ``-allow_congestion`` (4 threads, 14.6
+minutes) then read where the overflow lies::
+
+    Layer  Resource  Demand  Usage (%)  Max H / Max V / Total Overflow
+    M2     613125    188920  30.81%     1 / 0 / 19
+    M4     646260    145731  22.55%     3 / 0 / 62
+    M5     668992    147944  22.11%     1 / 1 / 5
+    M6     475716    120190  25.27%     1 / 0 / 7
+    M7     371929     23961   6.44%     0 / 0 / 0
+    Total                               6 / 1 / 93
+
+M7 has no overflow and carries 6.4% of its resources, so the wider M7 straps are not the cause. 67 of the 79
+congested cells of the report lie between x = 175 and 200 um and y = 100 and 150 um, where the west channel
+(4.68 um between the west lanes) opens into the spine. Their nets are the west pins' wires, the ``hclk`` tree
+and the clock taps of the AHB register file's gates, all running horizontally through the channel's few M2 and
+M4 tracks. That is the next thing to mend, at the channel's mouth, before the engine is routed.
