@@ -187,7 +187,7 @@ $(ENGINE_BUILD)/stamps/place.hash: $(FLOW_ROOT)/flow/engine/pins.tcl $(FLOW_ROOT
 
 $(ENGINE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl $(FLOW_ROOT)/flow/engine/post_cts.tcl \
 		$(FLOW_ROOT)/flow/common/clock_taps.tcl $(FLOW_ROOT)/flow/engine/macro_clocks_off.tcl $(FLOW_ROOT)/flow/engine/macro_clocks_on.tcl \
-		$(FLOW_ROOT)/flow/common/balance_gates.tcl $(LANE_VIEW_FILES) flow-stamps
+		$(FLOW_ROOT)/flow/common/balance_gates.tcl $(FLOW_ROOT)/flow/engine/hclk_latency.tcl $(LANE_VIEW_FILES) flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/stamps/synth.hash | $(LANE_VIEW_FILES)

@@ -6,6 +6,7 @@ repair_clock_nets
 estimate_parasitics -placement
 source [file join $engine_hooks .. common balance_gates.tcl]
 ::macro_clocks_final
+source [file join $engine_hooks hclk_latency.tcl]
 
 # Timing repair
 # Port budgets count from the built tree's mean arrival, so the constraints are read again first. The SRAMs' write
