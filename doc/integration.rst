@@ -122,8 +122,9 @@ Clock        Frequency    Relation
 ============ ============ ========================================================================
 
 In the scan modes the tester drives ``clk`` and ``hclk`` at 200 MHz from the same edge with ``scan_mode`` at
-1. Their trees are not balanced to each other, and lockup latches stand between them. Memory BIST runs at the
-functional clocks.
+1. ``hclk``'s tree is therefore delayed to ``clk``'s mean arrival at the engine's registers by a buffer chain at
+its root, so that the paths between the two domains meet hold in those modes, and lockup latches stand between
+their chain segments. Memory BIST runs at the functional clocks.
 
 Each domain has its own active-low reset. ``rst_n`` and ``hresetn`` are asserted asynchronously and released
 through two-stage synchronisers. ``trst_n`` clears the TAP at once, even with ``tck`` stopped.

@@ -837,6 +837,16 @@ a leaf near its clock pin. Each lane goes back on the tree net that clocks its p
 arrival less the lane's own latency, which the lane's timing view gives as the mean arrival at its port
 registers (329 ps at SS). Buffers ahead of a gate or a lane then make up what is left, in steps of about 28 ps.
 
+In shift and capture the tester pulses ``clk`` and ``hclk`` from one edge, so the paths between the two domains
+(the AHB crossings' payload, their synchronisers and the scan enable into ``hclk``'s registers) are timed as
+synchronous there. The builder balances each clock alone, and ``clk``'s tree, balanced to the lanes' insertion
+delay, reached the top's registers at a mean of 655 ps at SS where ``hclk``'s reached them at 387 ps
+(engine-pass-11), which left the AHB crossings 274 ps short of hold. After the tree, a chain of
+``BUFx4f_ASAP7_75t_L`` between the ``hclk`` port and its tree's root delays the whole ``hclk`` tree to within
+one buffer of ``clk``'s mean arrival (flow/engine/hclk_latency.tcl; 15 buffers on engine-pass-11's tree, 652 ps).
+The AHB-Lite port budgets count from ``hclk``'s mean arrival, so they move with it, and the crossings' bounds
+in the other modes ignore clock latency.
+
 The clock gates' branches come out within half a step of the free registers at SS. At FF they can differ by
 more, because an RVT clock gate and its branch scale differently from the LVT tree buffers, and the hold repair
 covers that.
