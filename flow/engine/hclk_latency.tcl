@@ -1,4 +1,5 @@
 # hclk's insertion delay matched to clk's
+# ORFS sources this inside a procedure, so the settings that the procedures read are global
 # In shift and capture the tester pulses clk and hclk from one edge, so the paths between them are timed as
 # synchronous. The tree builder balances each clock alone: clk's tree is balanced to the lanes' insertion delay and
 # reached its top registers at a mean of 655 ps at SS, hclk's at 387 ps (engine-pass-11's tree), which left the
@@ -7,10 +8,10 @@
 # hclk tree by the difference, so both clocks arrive together. The port budgets of the AHB-Lite side count from
 # hclk's mean arrival, so they move with it, and the crossings' bounds ignore clock latency.
 
-set hclk_chain_master BUFx4f_ASAP7_75t_L
+set ::hclk_chain_master BUFx4f_ASAP7_75t_L
 # Stop within this much of clk's mean arrival: what remains is left to hold repair
-set hclk_chain_tolerance 8.0
-set hclk_chain_limit 40
+set ::hclk_chain_tolerance 8.0
+set ::hclk_chain_limit 40
 
 proc ::hclk_mean_arrival { clock } {
   set total 0.0
@@ -69,7 +70,7 @@ set clk_mean [::hclk_mean_arrival clk]
 set hclk_mean [::hclk_mean_arrival hclk]
 puts "hclk_latency: mean arrival clk [format %.1f $clk_mean] ps, hclk [format %.1f $hclk_mean] ps"
 set inserted 0
-if { $clk_mean - $hclk_mean > $hclk_chain_tolerance } {
+if { $clk_mean - $hclk_mean > $::hclk_chain_tolerance } {
   # One buffer first, to read its delay
   ::hclk_chain_insert $inserted
   incr inserted
@@ -79,8 +80,8 @@ if { $clk_mean - $hclk_mean > $hclk_chain_tolerance } {
     error "hclk_latency: a chain buffer added [format %.1f $step] ps"
   }
   set wanted [expr { int(floor(($clk_mean - $hclk_mean) / $step + 0.5)) }]
-  if { $wanted > $hclk_chain_limit } {
-    error "hclk_latency: $wanted buffers wanted, over the limit of $hclk_chain_limit"
+  if { $wanted > $::hclk_chain_limit } {
+    error "hclk_latency: $wanted buffers wanted, over the limit of $::hclk_chain_limit"
   }
   while { $inserted < $wanted } {
     ::hclk_chain_insert $inserted
@@ -89,12 +90,12 @@ if { $clk_mean - $hclk_mean > $hclk_chain_tolerance } {
   estimate_parasitics -placement
   set hclk_mean [::hclk_mean_arrival hclk]
   # Last buffers one at a time, without passing clk
-  while { $clk_mean - $hclk_mean > $step && $inserted < $hclk_chain_limit } {
+  while { $clk_mean - $hclk_mean > $step && $inserted < $::hclk_chain_limit } {
     ::hclk_chain_insert $inserted
     incr inserted
     estimate_parasitics -placement
     set hclk_mean [::hclk_mean_arrival hclk]
   }
 }
-puts "hclk_latency: $inserted buffers of $hclk_chain_master, mean arrival clk [format %.1f $clk_mean] ps, hclk\
+puts "hclk_latency: $inserted buffers of $::hclk_chain_master, mean arrival clk [format %.1f $clk_mean] ps, hclk\
   [format %.1f $hclk_mean] ps"
