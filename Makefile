@@ -108,23 +108,43 @@ handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef 
 	cp doc/interface.rst doc/integration.rst $(HANDOFF)/
 
 # Sign-off of both levels from the built databases, then the project's own checks of the final databases
-# Every check runs even after a miss, and the target fails if any one did.
+# The runs and checks read only the built databases and run side by side. Every one runs even after a miss (-k),
+# and the target fails if any one did. SIGNOFF_ARGS goes to both levels' runs (--record for a release run).
+SIGNOFF_ARGS ?=
+SIGNOFF_PARTS := signoff-lane signoff-engine signoff-bist signoff-scan signoff-four-state signoff-flat \
+	signoff-targets signoff-bist-netlist
+.PHONY: $(SIGNOFF_PARTS)
+
 signoff: handoff
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_PARTS)) $(SIGNOFF_PARTS)
+
+signoff-lane:
+	signoff run signoff/lane.toml -j 4 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/lane
+
+signoff-engine:
+	signoff run signoff/engine.toml -j 8 $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/engine
+
+signoff-bist:
 	status=0; \
-	signoff run signoff/lane.toml --out $(SIGNOFF_OUT)/lane || status=1; \
-	signoff run signoff/engine.toml --out $(SIGNOFF_OUT)/engine || status=1; \
-	signoff run signoff/lane_bist.toml --only power,ir --out $(SIGNOFF_OUT)/lane-bist || status=1; \
-	signoff run signoff/engine_bist.toml --only power,ir --out $(SIGNOFF_OUT)/engine-bist || status=1; \
-	bash signoff/scan_shift.sh || status=1; \
-	bash signoff/scan_shift.sh self-test || status=1; \
-	bash signoff/four_state.sh || status=1; \
-	bash signoff/four_state.sh self-test || status=1; \
-	bash signoff/flat_timing.sh || status=1; \
-	bash signoff/flat_timing.sh self-test || status=1; \
-	bash signoff/final_targets.sh || status=1; \
-	bash signoff/final_targets.sh self-test || status=1; \
-	bash signoff/bist_netlist.sh check || status=1; \
-	bash signoff/bist_netlist.sh self-test || status=1; \
+	signoff run signoff/lane_bist.toml -j 2 --only power,ir --out $(SIGNOFF_OUT)/lane-bist || status=1; \
+	signoff run signoff/engine_bist.toml -j 2 --only power,ir --out $(SIGNOFF_OUT)/engine-bist || status=1; \
+	exit $$status
+
+signoff-scan:
+	status=0; bash signoff/scan_shift.sh || status=1; bash signoff/scan_shift.sh self-test || status=1; exit $$status
+
+signoff-four-state:
+	status=0; bash signoff/four_state.sh || status=1; bash signoff/four_state.sh self-test || status=1; exit $$status
+
+signoff-flat:
+	status=0; bash signoff/flat_timing.sh || status=1; bash signoff/flat_timing.sh self-test || status=1; exit $$status
+
+signoff-targets:
+	status=0; bash signoff/final_targets.sh || status=1; bash signoff/final_targets.sh self-test || status=1; \
+	exit $$status
+
+signoff-bist-netlist:
+	status=0; bash signoff/bist_netlist.sh check || status=1; bash signoff/bist_netlist.sh self-test || status=1; \
 	exit $$status
 
 clean:

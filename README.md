@@ -89,7 +89,7 @@ and runs `signoff --early` at both levels and the floorplan check. `.ci/run` cal
 | `make cases` | regenerates tests/cases |
 | `make lane-final`, `make engine-final` | a level through GDS (stages: synth, floorplan, global-place, place, cts, route) |
 | `make handoff` | GDS, LEF, netlists, SPEF, SDC, both levels' Liberty per corner and the engine's scan chain definitions (DEF) in build/handoff |
-| `make signoff` | the hand-off, `signoff run` at both levels, and the project's own checks with their self-tests |
+| `make signoff` | the hand-off, then `signoff run` at both levels and the project's own checks with their self-tests, side by side; `SIGNOFF_ARGS=--record` records both levels' figures in runs/signoff.csv |
 
 The project's own checks are signoff/scan_shift.sh, four_state.sh, flat_timing.sh, final_targets.sh (channels,
 SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a self-test on a bad input.
