@@ -97,9 +97,11 @@ $(LANE_BUILD)/finish.done: $(LANE_BUILD)/route.done
 # 'eco', whose final report and GDS are the stock steps. LANE_ECO_SDC names the mode it repairs: the flow mode,
 # with the scan controls free, holds the functional, BIST and shift paths together. Setup is repaired 20 ps inside
 # the limit, against the extraction's optimism, and hold 10 ps, as in the flow. Every signal net is routed again
-# from a new global route.
+# from the flow's guides. The round's setup loss came from its own hold repair (flow/common/eco.tcl, ECO_HOLD), so
+# the lane's round now repairs slew and load alone (LANE_ECO_TIMING = 0); it has not been run this way yet.
 LANE_ECO_SDC ?= $(FLOW_ROOT)/constraints/lane_flow.sdc
 LANE_ECO_SETUP_MARGIN ?= 20
+LANE_ECO_TIMING ?= 0
 LANE_BASE = $(LANE_BUILD)/results/asap7/lane/base
 LANE_ECO = $(LANE_BUILD)/results/asap7/lane/eco
 
@@ -111,8 +113,8 @@ $(LANE_BUILD)/eco.done: $(LANE_BUILD)/finish.done $(LANE_BUILD)/stamps/eco.hash
 	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO)/5_route.sdc
 	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO)/6_1_fill.sdc
 	$(call flow_orfs,lane) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_INPUT=$(LANE_BASE)/6_final.odb ECO_SDC=$(LANE_ECO_SDC) ECO_SETUP=1 \
-		ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_REROUTE_ALL=1 \
+		ECO_INPUT=$(LANE_BASE)/6_final.odb ECO_SDC=$(LANE_ECO_SDC) ECO_SETUP=$(LANE_ECO_TIMING) \
+		ECO_HOLD=$(LANE_ECO_TIMING) ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_REROUTE_ALL=1 \
 		ECO_OUTPUT=$(LANE_ECO)/6_1_fill.odb
 	$(call flow_orfs,lane) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(call flow_orfs,lane) FLOW_VARIANT=eco do-gds

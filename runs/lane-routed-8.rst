@@ -62,7 +62,15 @@ final report (flow mode) setup -101.25 ps (TNS -10,389 ps) and 12 pins over the 
 the banks' nets, where the base database had 23 pins at up to 345 ps in sign-off. Routing every net again in a
 session of its own, from the flow's guides or from new ones, gives a worse lane than the flow's own routing;
 why was not found in this pass (the clock input's two BUFx12f wire buffers, first suspected, are in the base
-database too). One difference stands out for the next trial: the round's session routes the touched nets
-globally without the platform's routing settings (fastroute.tcl's layer range and adjustments), which the
-flow's global route stage sets, so their new guides are not drawn as the flow's are. The lane's final database therefore stays the base flow's, and electrical stays open on it.
+database too). The lane's final database therefore stays the base flow's, and electrical stays open on it.
+
+Cause, found afterwards. The router's layer totals after the round (M2 83,594 um, M3 110,937, M4 72,673, M5
+31,356, M6 44,900, none on M1 or M7) match the base route's within 3%, so the routing was not it. A report of
+the round's database (6_1_fill.odb, flow mode, eco_after.spef, SS) gives the cause: the three worst paths,
+-107.9 ps and -99.4 ps, all run from ``scan_en`` through ``hold8495``, a 205 ps ``HB4xp67`` delay cell that the
+round's hold repair put on the scan enable trunk (``input331`` to ``clone8493``), into the datapath's SE pins.
+The flow mode times ``scan_en`` at 909 ps, and the repair judged its new nets without parasitics (EST-0027:
+the SPEF holds only the nets that were there before the edits). The base lane's hold passed sign-off, so the
+round needs no hold repair: flow/common/eco.tcl now takes ECO_HOLD, and the lane's round repairs slew and load
+alone (LANE_ECO_TIMING = 0 in flow/flow.mk). That round has not been run.
 

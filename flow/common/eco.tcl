@@ -215,7 +215,13 @@ if { [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) } {
   set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 60 }]
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
-repair_timing -hold -hold_margin $margin -verbose
+# ECO_HOLD = 0 leaves hold alone. In lane-routed-8's round, whose sign-off hold had passed, the hold repair put a
+# 205 ps delay cell (HB4xp67) on the scan_en trunk, which the flow mode times at 909 ps, and that path alone read
+# -107.9 ps of setup after the round: the repair judged the new nets without parasitics (EST-0027), as the SPEF
+# holds only the nets that were there before.
+if { ![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) } {
+  repair_timing -hold -hold_margin $margin -verbose
+}
 
 # Only cells that the repair added or resized may move: the rest are locked while they are legalized
 set frozen {}
