@@ -131,8 +131,13 @@ lane_abstract_input = $(or $(if $(filter 3_3_place_gp,$(LANE_ABSTRACT_SOURCE)),$
 	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done), \
 	$(if $(filter ../eco/6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/eco.done),$(LANE_BUILD)/finish.done)
 
+# The views' script and constraints count by content too, as a clean checkout gives every file a new date
+LANE_VIEW_INPUTS = $(FLOW_ROOT)/flow/lane/timing_view.tcl $(FLOW_ROOT)/constraints/lane.sdc \
+	$(FLOW_ROOT)/constraints/lane_view.sdc
+
 $(LANE_BUILD)/stamps/abstract.hash: $(lane_abstract_input) flow-stamps
-	mkdir -p $(dir $@) && (echo $(LANE_ABSTRACT_SOURCE); cat $(LANE_BUILD)/results/asap7/lane/base/$(LANE_ABSTRACT_SOURCE).odb) | sha256sum > $@.new && \
+	mkdir -p $(dir $@) && (echo $(LANE_ABSTRACT_SOURCE); cat $(LANE_BUILD)/results/asap7/lane/base/$(LANE_ABSTRACT_SOURCE).odb \
+		$(LANE_VIEW_INPUTS)) | sha256sum > $@.new && \
 		(cmp -s $@.new $@ && rm $@.new || mv $@.new $@)
 
 lane_view = $(MAKE) --no-print-directory -C $(ORFS_HOME) run \
@@ -140,8 +145,7 @@ lane_view = $(MAKE) --no-print-directory -C $(ORFS_HOME) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/lane/timing_view.tcl RUN_LOG_NAME_STEM=view_$(1) VIEW_CORNER=$(1) \
 	VIEW_SOURCE=$(LANE_ABSTRACT_SOURCE)
 
-$(LANE_BUILD)/abstract.done: $(LANE_BUILD)/stamps/abstract.hash $(FLOW_ROOT)/flow/lane/timing_view.tcl \
-		$(FLOW_ROOT)/constraints/lane.sdc $(FLOW_ROOT)/constraints/lane_view.sdc
+$(LANE_BUILD)/abstract.done: $(LANE_BUILD)/stamps/abstract.hash
 	$(call lane_view,slow)
 	$(call lane_view,fast)
 	$(call lane_view,typical)
