@@ -15,3 +15,8 @@ this record was written, and it has no later result.
   entry gate's enable, where engine-pass-11 read -55.4 ps on the lanes' scan hops. The hops no longer appear.
 - Hold before the tree's repair (flow mode, which now holds the scan modes' paths): 8,058 endpoints, against
   7,401 in engine-pass-11.
+
+The run ended with the session during the tree stage's hold repair, which after 20 minutes stood at 5,100 moves
+(3,166 buffers) with the worst endpoint, the AHB report crossing's acknowledge synchroniser, still at -85.9 ps:
+``clk``'s tree reached the top's registers 268 ps after ``hclk``'s, and the flow mode times the two as one
+clock, as the scan modes do. engine-pass-13 delays ``hclk``'s tree to match.
