@@ -1,7 +1,7 @@
 Engine pass 13: hclk's tree delayed to clk's, on lane-routed-8's views
 ======================================================================
 
-From commit 2f0e1f8's flow (the flow stages of engine-pass-12, with flow/engine/hclk_latency.tcl in the tree
+From commit f85750e's flow (the flow stages of engine-pass-12, with flow/engine/hclk_latency.tcl in the tree
 stage), in build/flow/engine, continuing from engine-pass-12's placement: ``make engine-cts NUM_CORES=8`` and
 then ``make engine-route NUM_CORES=14``. The figures are read from the stage logs.
 
