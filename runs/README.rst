@@ -43,6 +43,7 @@ lane-bank-trial (own folders)     574b35c*  tree            -19.3 *   -42.2 *   
 engine-pass-9 (own folders)       574b35c   global route    -36.0     -67.4      -80.8 **   0         n/a     56,195 cells, 11,296 hold buffers
 engine-pass-10 (own folders)      8709b03   global route    -52.8 *   -4,451 *   -19.0 *    stopped   n/a     4,344 hold buffers, no convergence
 engine-pass-11 (own folders)      fbb628e   global route    -36.8 *   -97.9 *    -13.0 *    0         n/a     508.14 x 254.07 um, 5,757 hold buffers
+engine-pass-12                    e0cd84a   tree (ended)    -13.1     -25.6      -85.9 ***  n/a       n/a     ended with the session in hold repair
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -71,6 +72,8 @@ count of the kit's deck on the GDS (the router itself left none).
 
 Records of the runs that decided something:
 
+- `engine-pass-13.rst`: ``hclk``'s tree delayed by a buffer chain to ``clk``'s mean arrival, so that the
+  scan modes' paths between them meet hold; the tree stage's hold repair starts at -114 ps instead of -248 ps.
 - `engine-pass-12.rst`: with repeaters at the lanes' scan outputs the tree stage's setup miss falls from
   -55.4 to -13.1 ps; the run was left in the tree stage.
 - `lane-routed-8.rst`: a leaf for each SRAM clock pin closes the lane's clock slew (33.7 ps at TT); slew on
@@ -152,4 +155,5 @@ In the engine-pass-10 row, * is the repair after the tree (flow mode); global ro
 rounds of extra iterations without removing its overflow. In the engine-pass-11 row, * is the global route
 stage's repair (flow mode, WNS and endpoint TNS; hold is the tree stage's repair at FF); its record gives each
 mode's timing at that stage. In the lane-routed-8 ECO row, * is the round's final report (flow mode) and ** hold
-on the round's own extraction.
+on the round's own extraction. In the engine-pass-12 row, setup is the tree stage's repair (flow mode, WNS and
+endpoint TNS) and *** the worst hold endpoint when the session ended, in the middle of the hold repair.
