@@ -18,3 +18,29 @@ The tree stage
   (TNS -110,369 ps) on the AHB crossings. It ended after 595 s at -74.1 ps on ``u_axi_write/response_call``
   (TNS -154.1 ps; 0.7% more area), where engine-pass-12 had not finished in 20 minutes. The whole stage took
   23 minutes.
+
+Global route
+------------
+
+Global routing (27 minutes on 14 threads): no overflow (M2 28.0%, M3 32.8% of the resources, 662,687 um).
+Setup repair read -63.3 ps on 162 endpoints at the staging SRAMs' write data and ended at +0.6 ps; hold repair
+found 754 endpoints (worst -95.6 ps at ``u_axi_write/response_call`` from the ``m_axi_b*`` inputs) and ended at
++7.0 ps with 904 buffers, all in the flow mode on global-route estimates.
+
+Each mode at each corner on the global-routed database (flow/common/mode_timing.tcl, placement estimates):
+
+========  ==========  ==========  =========  =========
+Mode      Setup SS    Setup FF    Hold SS    Hold FF
+========  ==========  ==========  =========  =========
+func      -10.6       +160.9      +4.4       -11.6
+mbist     -10.6       +160.9      +4.4       -11.6
+shift     +183.8      +251.3      +4.4       -11.6
+capture   +183.8      +251.3      +4.4       -11.6
+========  ==========  ==========  =========  =========
+
+The setup miss in func and mbist (TNS -21.2 ps) is a lane's scan output into the top's next scan flop
+(``u_lane3/scan_out[7]`` through its repeater to ``u_gain_filter``'s multiplier register), launched on the
+falling edge by the lane's lockup latch: the repeater drives 23.9 fF with 126 ps of slew at the far end. The
+hold miss at FF is one endpoint in ``u_axi_write`` (``count[3]`` to ``record_left[3]``), whose capture clock
+arrives 87 ps after its launch clock. engine-pass-11 read -53.9 ps of setup in func and -187.3 ps of hold in
+shift and capture at the same stage.
