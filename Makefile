@@ -74,14 +74,21 @@ floorplan-check: lane-place
 # scan chain definitions
 HANDOFF := $(BUILD)/handoff
 
-$(ENGINE_RESULTS)/bce_engine.lef: $(FLOW_BUILD)/engine/finish.done flow/engine/abstract.tcl
+# The scripts count by content (flow/flow.mk's stamps), as a clean checkout dates every file anew
+$(FLOW_BUILD)/engine/stamps/handoff_abstract.hash: flow/engine/abstract.tcl flow-stamps
+	$(flow_stamp)
+
+$(FLOW_BUILD)/engine/stamps/handoff_scan.hash: flow/common/write_scan_chains.tcl flow/common/scan_clock.tcl flow-stamps
+	$(flow_stamp)
+
+$(ENGINE_RESULTS)/bce_engine.lef: $(FLOW_BUILD)/engine/finish.done $(FLOW_BUILD)/engine/stamps/handoff_abstract.hash
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) run DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
 		WORK_HOME=$(FLOW_BUILD)/engine NUM_CORES=$(NUM_CORES) RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl \
 		RUN_LOG_NAME_STEM=abstract
 
 # Scan chain definitions, traced on both final databases
 $(ENGINE_RESULTS)/bce_engine_scan.def: $(FLOW_BUILD)/engine/finish.done $(FLOW_BUILD)/lane/finish.done \
-		flow/common/write_scan_chains.tcl flow/common/scan_clock.tcl
+		$(FLOW_BUILD)/engine/stamps/handoff_scan.hash
 	SCAN_ENGINE_DB=$(ENGINE_RESULTS)/6_final.odb SCAN_LANE_DB=$(LANE_FINAL)/6_final.odb SCAN_CHAINS_DEF=$@ \
 		openroad -exit -no_init flow/common/write_scan_chains.tcl
 

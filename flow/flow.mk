@@ -286,8 +286,11 @@ engine_view = $(MAKE) --no-print-directory -C $(ORFS_HOME) run \
 	RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/timing_view.tcl RUN_LOG_NAME_STEM=view_$(1) VIEW_CORNER=$(1) \
 	VIEW_SOURCE=6_final
 
-$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/finish.done $(LANE_VIEW_FILES) \
-		$(FLOW_ROOT)/flow/engine/timing_view.tcl $(FLOW_ROOT)/constraints/engine_view.sdc
+$(ENGINE_BUILD)/stamps/views.hash: $(LANE_VIEW_FILES) $(FLOW_ROOT)/flow/engine/timing_view.tcl \
+		$(FLOW_ROOT)/constraints/engine_view.sdc flow-stamps
+	$(flow_stamp)
+
+$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/views.hash
 	$(call engine_view,slow)
 	$(call engine_view,fast)
 	$(call engine_view,typical)
