@@ -44,3 +44,10 @@ falling edge by the lane's lockup latch: the repeater drives 23.9 fF with 126 ps
 hold miss at FF is one endpoint in ``u_axi_write`` (``count[3]`` to ``record_left[3]``), whose capture clock
 arrives 87 ps after its launch clock. engine-pass-11 read -53.9 ps of setup in func and -187.3 ps of hold in
 shift and capture at the same stage.
+
+Detailed route
+--------------
+
+Detailed routing on 14 threads took 2 h 29 min (21.5 GB at its peak): 17,496 violations after the first pass,
+then 1,864, 1,104, 27, 5, 5 and none after the seventh. engine-pass-11's routing on 9 threads had 60 left after
+its fourth pass at 3 h 50 min.
