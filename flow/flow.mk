@@ -240,7 +240,16 @@ $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done $(ENGINE_BUILD)/stamps/rout
 # merge stops on the lane's LEF cell (engine-pass-8)
 ENGINE_GDS_ARGS = ADDITIONAL_GDS=$(LANE_VIEWS)/$(LANE_ABSTRACT_SOURCE).gds
 
-$(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/route.done
+# Clock gates that the tree stage left without a clock go back on their neighbour's clock, on the routed database
+# (flow/engine/clock_pin_fix.tcl, engine-pass-13); the stage changes nothing when every gate has a clock
+$(ENGINE_BUILD)/stamps/clock_pins.hash: $(FLOW_ROOT)/flow/engine/clock_pin_fix.tcl flow-stamps
+	$(flow_stamp)
+
+$(ENGINE_BUILD)/clock_pins.done: $(ENGINE_BUILD)/route.done $(ENGINE_BUILD)/stamps/clock_pins.hash
+	$(call flow_orfs,engine) run RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/clock_pin_fix.tcl RUN_LOG_NAME_STEM=clock_pins
+	touch $@
+
+$(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/clock_pins.done
 	$(call flow_orfs,engine) do-finish
 	$(call flow_orfs,engine) $(ENGINE_GDS_ARGS) do-gds
 	touch $@
