@@ -51,3 +51,38 @@ Detailed route
 Detailed routing on 14 threads took 2 h 29 min (21.5 GB at its peak): 17,496 violations after the first pass,
 then 1,864, 1,104, 27, 5, 5 and none after the seventh. engine-pass-11's routing on 9 threads had 60 left after
 its fourth pass at 3 h 50 min.
+
+Sign-off of the routed engine
+-----------------------------
+
+``make handoff NUM_CORES=14`` then ran the final stage (fill, final report, the GDS with the lanes merged) and
+the engine's abstract, and stopped at the scan chain file: ``write_scan_chains`` found that the CLK pin of
+``u_collector/g_call_byte[3].g_slot[6].u_byte_gate/gate`` is on no net. The gate was on the clock port's net
+after placement and without a net in the tree stage's database (4_1_cts.odb), and none of the tree stage's
+scripts (clock taps, gate balancing, SRAM and lane clocks, hclk chain) names it in its log, so it was lost in
+the tree builder's own step; its eight registers (``u_collector/call_byte[216]`` to ``[223]``) have no clock.
+No release run was started on that database.
+
+``signoff run signoff/engine.toml -j 8 --out build/signoff/engine-p13`` on the routed database as it stands
+(6_final.odb from the final stage, with the floating gate) gave:
+
+- pass: lock, design, size, placement, bench, coverage, grid, parasitics, corners, lvs, routing, sdc,
+  exceptions;
+- slack (82 of 90 items): setup -21.5 ps at SS in func (31 of 23,686 endpoints, from ``u_axi_read``'s read
+  FIFO into the write data of the staging SRAM ``u_staging/u_third``) and -6.7 ps in mbist (4 endpoints, into
+  ``u_axi_write``'s write data registers); hold -9.1 ps at FF in every mode on one endpoint
+  (``u_axi_write/count[3]`` to ``record_left[3]``) and -4.3 ps at SS in shift and capture on one endpoint
+  (the AHB command crossing's ``destination_up`` into its synchroniser). engine-pass-8 read -158.2 ps of setup
+  and -213 ps of hold;
+- electrical: 57 pins over the 320 ps slew limit at SS (51 at TT, 59 at FF), worst ``u_ahb_regs/place8860/A``
+  at 420.2 ps; no load misses (engine-pass-8: 201 pins, worst 2.10 ns, and 6 input ports over the load limit);
+- clocks (40 of 44 items): clock slew 195.95 ps at TT against 60 ps on 55 of 11,308 clock pins, worst
+  ``u_ahb_regs/phase_word[9]``; port skew passes (engine-pass-8: 76.3 ps at the AXI registers);
+- macros: passes but for its pending row (the lanes now lie inside the die), which is removed;
+- crossings: seven scan chains end on ``hclk`` registers of ``u_ahb_regs`` whose ``scan_out`` is strobed against
+  ``clk``, now listed in signoff/engine.toml for shift and capture with their reason (a run of the check alone
+  then passed those items);
+- structure, crossings (clocked), constrained, equiv and gatesim fail on the floating gate alone: one undriven
+  pin, 8 registers with no clock, 22 to 31 unconstrained endpoints, 8 registers whose clocks differ from the
+  synthesised netlist, and every gate-level test, whose call beats carry a wrong byte; power and ir stop on the
+  same workload failure, so the new grid's drop is still unmeasured.
