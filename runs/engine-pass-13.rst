@@ -86,3 +86,15 @@ No release run was started on that database.
   pin, 8 registers with no clock, 22 to 31 unconstrained endpoints, 8 registers whose clocks differ from the
   synthesised netlist, and every gate-level test, whose call beats carry a wrong byte; power and ir stop on the
   same workload failure, so the new grid's drop is still unmeasured.
+
+The project's own checks
+------------------------
+
+``bash signoff/final_targets.sh`` on engine-pass-13's final database and lane-routed-8's: channels 9.86 um
+between the lanes of each side (limit 10 um); SLVT share 17.48% (51,787 of 296,274 cells over the engine and
+four lanes; limit 28%); chain balance 1,298 to 1,299 flops in all 32 chains, 0.08% (limit 2%), none broken;
+scan wire share 5.43% of signal wire (limit 8%; engine-pass-8 read 8.46%): 44.0 mm of scan wire in the top
+(31.6 mm of it carrying scan alone) against 549.3 mm of signal wire, and 15.2 mm in each lane (5.6 mm scan
+alone) against 345.6 mm. The stitch after global placement and the repeaters at the lanes' scan outputs are
+where this pass differs from engine-pass-8's. The other own checks (scan shift, four-state, flat timing, BIST
+on the netlists) need the hand-off, which stopped at the scan chain file, and were not run on this pass.
