@@ -140,7 +140,7 @@ Records of the runs that decided something:
 - `engine-first-placement.rst`: the engine's own logic does not fit the spine.
 - `bench-yosys-reading.rst`: the mutant check read the RTL differently from the simulator.
 
-`lane_final.png` is the routed lane of lane-routed-8 and `engine_final.png` the routed engine of engine-pass-8.
+`lane_final.png` is the routed lane of lane-routed-8 and `engine_final.png` the routed engine of engine-pass-13 (scripts/layout_picture.py on its 6_final.odb).
 `lane_global_route.png` is the lane of lane-resized-3 at global route and `engine_placed.png` the engine of
 engine-first-pass after placement, both drawn by scripts/layout_picture.py. In the lane the four SRAMs stand on the
 west edge, with the banks' collars and read registers between and beside them, and the datapath fills the

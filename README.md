@@ -8,23 +8,30 @@ sixteen innovations. Registers sit on AHB-Lite, and an IEEE 1149.1 TAP starts an
 target is ASAP7 at 1.10 GHz with OpenROAD-flow-scripts; the four lanes are one hardened partition placed four
 times under the top.
 
-![The routed engine (engine-pass-8): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
+![The routed engine (engine-pass-13): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
 
-The design is not signed off, and release 1.0 has not been made. The lane of run lane-routed-8 (flow of
+The design is not signed off. The lane of run lane-routed-8 (flow of
 commit 8709b03 on the frozen RTL, each SRAM clock pin on a leaf of its own) routed with no marker, and its full
 `signoff run` passed 26 checks, clocks among them (33.7 ps of clock slew at TT, where lane-routed-7 had 68.0 ps),
 with setup +7.9 ps and hold +0.2 ps in every mode; it failed electrical on 23 pins over the slew limit after
 routing (up to 345.2 ps against 320 ps). ECO rounds that repaired those pins and routed every net again lost
-about 100 ps of setup (runs/lane-routed-8.rst), so the lane's final database stays the base flow's and
-electrical stays open.
+about 100 ps of setup, through their own hold repair, which put a 205 ps delay cell on the scan enable trunk
+(runs/lane-routed-8.rst); the lane's final database stays the base flow's and electrical stays open until a
+slew-only round has run.
 
-The engine was last routed and signed off as engine-pass-8, on the earlier RTL, with nine checks failing (its
-record and tb/pending give them). On the frozen RTL, engine-pass-11 (the outline widened to 508.14 x 254.07 um,
-so that the channels between the lanes are 9.864 um) routed globally with no overflow and its detailed routing
-was down to 60 markers after three passes when it was stopped; it was built on lane-routed-7's views and so is
-not the final engine. The flow has since been changed where that pass showed the cause of a miss: the flow mode
-of the constraints times the scan modes' hold, global routing repairs hold, and the lanes' scan outputs get
-repeaters. The engine's figures below are engine-pass-8's unless a row names another run.
+The engine of run engine-pass-13 (synthesis of the frozen RTL on the 508.14 x 254.07 um outline, built on
+lane-routed-8's views by the flow of commit f85750e) routed with no violation, and its full `signoff run` (the
+database as routed, before the clock pin stage below) passed 13 checks, among them lvs, routing, grid, parasitics
+and corners. Its timing is close: setup -21.5 ps at SS in func, all at the staging SRAMs' write data, and hold
+-9.1 ps at FF on one endpoint; engine-pass-8 read -158.2 ps and -213 ps. It still fails electrical (57 pins over
+the slew limit), clock slew (196 ps at TT on 55 pins) and, because the tree stage left one clock gate without a
+clock, every check that needs those eight registers clocked (structure, crossings, constrained, equiv, the
+gate-level tests, and power and ir behind them). flow/engine/clock_pin_fix.tcl now reconnects such a gate on
+the routed database; it has not been through sign-off. The project's own targets pass on it: scan wire share
+5.43% (engine-pass-8: 8.46%), chains within 0.08%, channels 9.86 um, SLVT 17.48%.
+
+Release 1.0 has not been made: its `make signoff` needs the hand-off, which stops at the scan chain file on
+that database, and the lane's electrical miss and the engine's misses above stand.
 
 The RTL is frozen (see the specification, RTL freeze). Since the freeze it changed twice for reasons given
 there: in commit 5e565f7 (the lane's beat phase and the write strobe's bit 0) and in commit 574b35c (ARVALID,
