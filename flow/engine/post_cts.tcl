@@ -1,5 +1,25 @@
 # Engine's step after the clock tree
 set engine_hooks [file dirname [file normalize [info script]]]
+
+# Clock gates that the tree builder left without a clock go back on the net that they had before it
+# (macro_clocks_off.tcl), where the clock taps below find them and move them onto the register tree
+set restored 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL" } {
+    continue
+  }
+  if { ![dict exists $::gate_clock_nets [$inst getName]] } {
+    error "post_cts: [$inst getName] has no clock and had none before the tree"
+  }
+  set net [[ord::get_db_block] findNet [dict get $::gate_clock_nets [$inst getName]]]
+  if { $net eq "NULL" } {
+    error "post_cts: [$inst getName]'s clock net [dict get $::gate_clock_nets [$inst getName]] is gone"
+  }
+  [$inst findITerm CLK] connect $net
+  puts "post_cts: [$inst getName]/CLK put back on [$net getName]"
+  incr restored
+}
+puts "post_cts: $restored clock gates put back on their clock"
 source [file join $engine_hooks .. common clock_taps.tcl]
 source [file join $engine_hooks macro_clocks_on.tcl]
 repair_clock_nets
