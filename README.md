@@ -45,24 +45,27 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 |---|---|---|---|
 | Throughput | at least 500 clusters per 1,000 cycles | 500 | engine bench, test=workload (commit 400db4e) |
 | Bench on the RTL | all runs pass | 16 of 16 items pass | `signoff ... --only bench` (commit 4175866) |
-| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches (in CI); lane 100%, 99.8% | `make test` (commit 76ead98); lane-routed-8 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | `signoff ... --only mutants` (commit bf35c7e's bench); lane-routed-8 sign-off |
+| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches; lane 100%, 99.8% | engine-pass-13 and lane-routed-8 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | engine-pass-13 and lane-routed-8 sign-off |
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
-| Top's own cells | 55,000 planned, ceiling 82,500 | 56,195 in the top's synthesis (pass) | engine-pass-9, `signoff ... --only size` |
+| Top's own cells | 55,000 planned, ceiling 82,500 | 56,195 in the top's synthesis (pass) | engine-pass-13 sign-off |
 | Lane utilization | 56 to 58% | 57.18% on the routed lane | lane-routed-8 sign-off |
-| Outline | 2:1, channels at most 10 um, at most 130,000 um2 | 508.14 x 254.07 um (129,103 um2), 9.864 um channels as floorplanned; engine-pass-8's routed engine measured 4.87 um channels on the earlier 497.88 x 248.94 um outline | engine-pass-11 floorplan; engine-pass-8, signoff/final_targets.sh |
+| Outline | 2:1, channels at most 10 um, at most 130,000 um2 | 508.14 x 254.07 um (129,103 um2); 9.86 um channels on the routed engine (pass) | engine-pass-13 sign-off and signoff/final_targets.sh |
 | Setup, lane, 909 ps | met in every mode, SS to FF | +7.9 ps at SS (func and mbist), +124.4 ps in shift and capture | lane-routed-8 sign-off |
 | Hold, lane | met in every mode | +0.2 ps at FF in every mode | lane-routed-8 sign-off |
 | Clock slew, lane | at most 60 ps at TT | 33.7 ps (pass); port skew 41.7 ps at SS against 45.45 ps | lane-routed-8 sign-off |
 | Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss) | lane-routed-8 sign-off |
-| Setup, engine | met in func and mbist | -158.2 ps at SS in func and mbist (33 endpoints, AHB inputs from the west edge) (miss) | engine-pass-8 sign-off |
-| Hold, engine | met in every mode | -88.6 ps at FF in func (620 endpoints), -213 ps in shift (miss); the routed top has had no hold repair | engine-pass-8 sign-off |
-| SLVT share | at most 28% | 17.10% over engine and four lanes | engine-pass-8 with lane-routed-3, signoff/final_targets.sh |
-| Scan chains | 32, within 2% | 1,299 to 1,300 flops (0.08%); shift simulation passes through all 32 chains of the final netlists | engine-pass-8, signoff/final_targets.sh and scan_shift.sh |
-| Scan wire share | under 8% | 8.46% of signal wire (miss); the chains were stitched before the final placement, and the lane's chains are now half as long | engine-pass-8 with lane-routed-5, signoff/final_targets.sh |
-| Static IR drop | engine 2.0%, lane 0.4% | lane 0.35% at the workload; engine 4.71% VDD, 5.94% VSS at the workload on the old grid (miss; a model of the new grid gives 1.5%, an estimate) | lane-routed-8, engine-pass-8 sign-off, flow/engine/grid_model.py |
-| BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, on both levels' final netlists | engine-pass-8 with lane-routed-3, signoff/bist_netlist.sh |
-| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine: router clean, lvs passes, deck in its sign-off run; ASAP7 has no antenna rules | lane-routed-8, engine-pass-8 |
+| Setup, engine | met in every mode, SS to FF | -21.5 ps at SS in func (31 endpoints, the staging SRAMs' write data) and -6.7 ps in mbist (miss); +171.8 ps in shift and capture (flat timing) | engine-pass-13 sign-off, signoff/flat_timing.sh |
+| Hold, engine | met in every mode | -9.1 ps at FF in every mode (1 endpoint) and -4.3 ps at SS in shift and capture (1 endpoint) (miss); engine-pass-8 read -213 ps | engine-pass-13 sign-off |
+| Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 195.95 ps at TT on 55 of 11,308 pins, the worst on hclk's tree (miss); port skew 42.8 ps at FF (pass) | engine-pass-13 sign-off |
+| Slew and load, engine | Liberty limits | 57 pins at SS over 320 ps, worst 420.2 ps (miss); no load misses | engine-pass-13 sign-off |
+| Connectivity, engine | every register clocked, netlist equal to the RTL | one clock gate without a clock after the tree stage, so 8 registers unclocked (miss); outputs 300 of 300 equal to the RTL | engine-pass-13 sign-off |
+| SLVT share | at most 28% | 17.48% over engine and four lanes (pass) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
+| Scan chains | 32, within 2% | 1,298 to 1,299 flops (0.08%, pass); the shift simulation needs the chain file, which the hand-off did not write on this engine (it passed through all 32 chains on engine-pass-8) | engine-pass-13, signoff/final_targets.sh |
+| Scan wire share | under 8% | 5.43% of signal wire (pass; engine-pass-8 8.46%) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 0.35% at the workload; engine not measured on engine-pass-13, whose workload failed on the final netlist; 4.71% VDD and 5.94% VSS on engine-pass-8's older grid (miss) | lane-routed-8, engine-pass-8 sign-off |
+| BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, on both levels' final netlists; not run on engine-pass-13 | engine-pass-8 with lane-routed-3, signoff/bist_netlist.sh |
+| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine: router clean, lvs passes, deck fails M7.W.2 on the grid's 80 M7 straps (1.6 um against at most 0.64 um, miss); ASAP7 has no antenna rules | lane-routed-8, engine-pass-13 sign-off |
 
 ## Layout of the repository
 
@@ -106,29 +109,26 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 Every miss stands in tb/pending with its figure and run.
 
 - Lane: electrical, 23 pins over the slew limit after routing in lane-routed-8 (4 at SS on the banks' nets,
-  19 scan enable pins at FF). The ECO round repairs them, but routing every net again in its own session,
-  from new guides or the flow's, cost about 100 ps of setup and left 12 pins at up to 498 ps; the cause is not
-  yet found, so no ECO round is in the flow.
-- Engine: no engine has been routed and signed off from the frozen RTL. engine-pass-11 showed that the wider
-  outline routes; the engine is to be built again from synthesis on the lane's final views with the flow's
-  changes since: the scan modes' hold in the flow mode, hold repaired at global route, repeaters at the lanes'
-  scan outputs (the hop from a lane's lockup latch into the top has half a cycle and missed setup by up to
-  53.9 ps in func at global route). engine-pass-8's other misses each have a change in the flow that has not
-  been through sign-off: the west pins in a band at the west channel with their buffers beside them, M8, M9
-  and M7 straps sized with a model of the grid (1.49% estimated on the present outline against 2.0%), the
-  north lanes inside the die, and the clock taps of the AXI write entry gates.
-- The top's scan stitch splits the spine between chains without regard to where each lane's segment leaves,
-  so a lane's chains continue 14 to 137 um away. The stitch should pick each chain's first flop beside its
-  lane's scan output; the hook is shared with the lane, so that change waits for a rebuild of both levels.
-- An ECO round routes every net again in detail: with only the touched nets' wires removed, the router routed
-  every net again over the old wires (645,557 markers), and OpenROAD's modes cannot be added inside the flow's
-  stages (a scene defined after loading stops it when wires are estimated), so mode-aware repair is done through
-  the flow mode instead.
-- Scan wire share: the stitch after global placement shortened the lane's chains from 20.5 to 10.2 mm and the
-  top's from 42.3 to 16.8 mm between neighbours on placement; the share has not been measured on a routed
-  engine since.
-- Release 1.0 needs one `make signoff` from a clean checkout; a clean build of both levels takes longer than a
-  working session here (the lane about 3 hours with its ECO round, the engine about 6), so it starts from a
-  build folder whose stages are current, which the content stamps allow.
+  19 scan enable pins at FF). The ECO rounds that repaired them lost about 100 ps of setup through their own
+  hold repair, which put a 205 ps delay cell on the scan enable trunk while judging the new nets without
+  parasitics; the lane's round now repairs slew and load alone (flow/flow.mk, LANE_ECO_TIMING = 0), and has
+  not been run. A new lane changes the engine's views, so the engine is built again after it.
+- Engine, from engine-pass-13's sign-off: the grid's M7 straps (1.6 um) break the deck's 0.64 um width rule
+  on 80 shapes, so the grid needs narrower M7 straps sized with flow/engine/grid_model.py, which means a new
+  floorplan and a new engine; one clock gate lost its clock in the tree builder's step (the tree stage now
+  puts such a gate back before its clock taps, and flow/engine/clock_pin_fix.tcl does the same on a routed
+  database, neither yet through sign-off); setup -21.5 ps at the staging SRAMs' write data, hold -9.1 ps on
+  one endpoint, 57 pins over the slew limit and 196 ps of clock slew on hclk's tree remain for an ECO round
+  on the routed database, which routes every net again (about 2.5 hours for the engine); the drop on the
+  present grid is not yet measured.
+- An ECO round routes every net again in detail: with only the touched nets' wires removed, the router
+  routed the lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage,
+  which touches one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes
+  cannot be added inside the flow's stages (a scene defined after loading stops it when wires are estimated),
+  so mode-aware repair goes through the flow mode, which now times the scan modes' hold.
+- Release 1.0 needs one `make signoff` from a clean checkout. The stages are content-stamped, so a clean
+  checkout reuses a build folder whose stages are current; the hand-off and the signoff target's parts were
+  made ready for it (the engine's views, abstract and chain file count their scripts by content, and the
+  sign-off runs and own checks run side by side), but it has not been run.
 
 The four-state check's self-test fails for each reset left out, `hresetn` included.
