@@ -767,7 +767,10 @@ M8, M9 1.8 um / 10 um, M7 1.0 um / 10.8 um        1.4%           1.4%           
 M8, M9 1.8 um / 10 um, M7 1.6 um / 10.8 um        1.3%           1.3%           1.5%
 ================================================ ============== ============== ==============
 
-The M7 straps are therefore 1.6 um wide. The top's signals used 11% of M7's tracks in engine-pass-9, so the wider
+The M7 straps were therefore made 1.6 um wide. engine-pass-13's sign-off then found that the deck allows
+vertical M7 wires of at most 0.64 um (rule M7.W.2, 80 shapes), which the model does not know; at 0.544 um the
+model's second row gives 1.9%, so the straps go back to 0.64 um or less, with a finer pitch if the measured drop
+asks for it, in the next floorplan. The top's signals used 11% of M7's tracks in engine-pass-9, so the wider
 straps cost little: in engine-pass-10 the top's wires took 6.4% of M7's remaining resources at global route,
 with no overflow there. The model leaves out the drop in the vias below M7 and inside the lanes, so it is an
 estimate, and the grid has not yet been through sign-off. On the present outline of 508.14 x 254.07 um (Floorplan below), with the same
