@@ -98,3 +98,30 @@ scan wire share 5.43% of signal wire (limit 8%; engine-pass-8 read 8.46%): 44.0 
 alone) against 345.6 mm. The stitch after global placement and the repeaters at the lanes' scan outputs are
 where this pass differs from engine-pass-8's. The other own checks (scan shift, four-state, flat timing, BIST
 on the netlists) need the hand-off, which stopped at the scan chain file, and were not run on this pass.
+
+The full run ended SIGNOFF FAIL (80 minutes on 8 threads): besides the items above, drc fails M7.W.2 on 80
+shapes, the grid's M7 straps (1.6 um wide against the deck's 0.64 um for vertical M7; flow/engine/pdn.tcl
+widened them from 0.544 um against the drop inside the lanes, before any sign-off of that grid), every other
+rule passing as on stock blocks; mutants (86.7% and 95%) and coverage pass; rtl proves all 300 outputs equal to
+the RTL and fails the 8 unclocked registers' clocks, with 76 registers undecided behind them; levels fails on
+the lane's own FAIL; record fails, since runs/signoff.csv still holds engine-pass-8's figures (this run was not
+recorded).
+
+``bash signoff/flat_timing.sh`` (both final netlists and SPEFs, 2 sessions at a time): func setup -21.5 ps at SS,
+hold +3.4 ps at SS and -9.9 ps at FF; shift and capture setup +171.8 ps, hold -4.3 ps at SS and -9.9 ps at FF;
+mbist setup -18.6 ps at SS. FLAT TIMING FAIL.
+
+What the pass decided: the hclk chain removed the scan modes' cross-domain hold misses (engine-pass-8:
+-213 ps); the AXI write entry gates no longer miss setup (row top_setup removed); port skew passes at every
+corner; the scan wire share passes. The grid's M7 width and the lost clock gate each need a new engine: the
+tree stage now notes each gate's clock net before the tree and puts back any gate left without one
+(flow/engine/macro_clocks_off.tcl and post_cts.tcl), and flow/engine/clock_pin_fix.tcl does the same on a
+routed database.
+
+The clock pin stage on this database
+------------------------------------
+
+flow/engine/clock_pin_fix.tcl put the gate on the clock of its neighbour ``g_slot[2]``'s gate, 2.1 um away,
+and routed again. Its first start (12 threads, beside the sign-off run) was killed by the kernel for memory in
+the router's first pass; the second (8 threads) read 281 markers at 20% and 2,302 at 80% of the first pass:
+the router routes many nets again around the one touched net, as the lane's incremental ECO did.
