@@ -125,3 +125,6 @@ flow/engine/clock_pin_fix.tcl put the gate on the clock of its neighbour ``g_slo
 and routed again. Its first start (12 threads, beside the sign-off run) was killed by the kernel for memory in
 the router's first pass; the second (8 threads) read 281 markers at 20% and 2,302 at 80% of the first pass:
 the router routes many nets again around the one touched net, as the lane's incremental ECO did.
+It was stopped there, 57 minutes in, to free the machine for the lane's slew-only ECO round, with the database
+as it was (the stage writes only at its end). Since the next engine is built from a new floorplan (the M7
+straps) and its tree stage now keeps every gate's clock, this stage was not run to its end.
