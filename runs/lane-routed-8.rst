@@ -74,3 +74,21 @@ the SPEF holds only the nets that were there before the edits). The base lane's 
 round needs no hold repair: flow/common/eco.tcl now takes ECO_HOLD, and the lane's round repairs slew and load
 alone (LANE_ECO_TIMING = 0 in flow/flow.mk). That round has not been run.
 
+
+Slew-only round
+---------------
+
+``make lane-eco NUM_CORES=14`` from commit a214c56's flow (ECO_SETUP = 0, ECO_HOLD = 0, every net routed again
+from the flow's guides): the repair found the same 107 slew misses against its margin, resized 13 cells and
+added 65 buffers on 94 nets (185 nets changed); the router went from 16,664 markers after its first pass to 1,989,
+then to none after its sixth (33 minutes, 25.1 GB at its peak). On its own extraction the round read setup
+-3.1 ps and hold +2.1 ps in the flow mode (the hold-repairing rounds: -93.4 and -102.6 ps), so the setup loss
+was the hold repair's, as found above.
+
+``signoff run`` with ``--only slack,electrical`` on the round's database (a copy of signoff/lane.toml naming
+the eco variant's 6_final.odb and GDS, -j 14): slack passes in every mode at every corner (72 of 72 items);
+electrical fails on 7 pins at SS over the 320 ps slew limit, worst ``u_banks/place4597/A`` at 458.3 ps and
+``u_banks/_5640_/A`` at 455.9 ps, and on one output at 23.17 fF against 23.04 fF (``u_banks/wire8453/Y``); the
+19 scan enable pins at FF pass. The base database had 4 pins at SS (345.2 ps) and 19 at FF. Routing every net
+again moved the banks' nets, and the new misses lie on nets that the round's repair, judged before the new
+routes, did not see. The round's database is not the lane's final one; the other checks were not run on it.
