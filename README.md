@@ -16,8 +16,9 @@ commit 8709b03 on the frozen RTL, each SRAM clock pin on a leaf of its own) rout
 with setup +7.9 ps and hold +0.2 ps in every mode; it failed electrical on 23 pins over the slew limit after
 routing (up to 345.2 ps against 320 ps). ECO rounds that repaired those pins and routed every net again lost
 about 100 ps of setup, through their own hold repair, which put a 205 ps delay cell on the scan enable trunk
-(runs/lane-routed-8.rst); the lane's final database stays the base flow's and electrical stays open until a
-slew-only round has run.
+(runs/lane-routed-8.rst). A slew-only round then kept every mode's slack (sign-off's slack check passes on it)
+and cleared the 19 pins at FF, but left 7 bank pins at SS at up to 458.3 ps and one output 0.13 fF over its
+load limit, so the lane's final database stays the base flow's and electrical stays open.
 
 The engine of run engine-pass-13 (synthesis of the frozen RTL on the 508.14 x 254.07 um outline, built on
 lane-routed-8's views by the flow of commit f85750e) routed with no violation, and its full `signoff run` (the
@@ -109,10 +110,12 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 Every miss stands in tb/pending with its figure and run.
 
 - Lane: electrical, 23 pins over the slew limit after routing in lane-routed-8 (4 at SS on the banks' nets,
-  19 scan enable pins at FF). The ECO rounds that repaired them lost about 100 ps of setup through their own
-  hold repair, which put a 205 ps delay cell on the scan enable trunk while judging the new nets without
-  parasitics; the lane's round now repairs slew and load alone (flow/flow.mk, LANE_ECO_TIMING = 0), and has
-  not been run. A new lane changes the engine's views, so the engine is built again after it.
+  19 scan enable pins at FF). The ECO rounds that repaired them and hold lost about 100 ps of setup through
+  their own hold repair, which put a 205 ps delay cell on the scan enable trunk while judging the new nets
+  without parasitics; the lane's round now repairs slew and load alone (flow/flow.mk, LANE_ECO_TIMING = 0),
+  which keeps the slack but leaves 7 bank pins at SS, on nets that routing every net again moved. A second
+  round on that round's database, whose repair sees the new routes, is next. A new lane changes the engine's
+  views, so the engine is built again after it.
 - Engine, from engine-pass-13's sign-off: the grid's M7 straps (1.6 um) break the deck's 0.64 um width rule
   on 80 shapes, so the grid needs narrower M7 straps sized with flow/engine/grid_model.py, which means a new
   floorplan and a new engine; one clock gate lost its clock in the tree builder's step (the tree stage now
