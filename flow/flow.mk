@@ -193,7 +193,8 @@ $(ENGINE_BUILD)/stamps/place.hash: $(FLOW_ROOT)/flow/engine/pins.tcl $(FLOW_ROOT
 
 $(ENGINE_BUILD)/stamps/cts.hash: $(FLOW_ROOT)/flow/common/post_cts.tcl $(FLOW_ROOT)/flow/engine/post_cts.tcl \
 		$(FLOW_ROOT)/flow/common/clock_taps.tcl $(FLOW_ROOT)/flow/engine/macro_clocks_off.tcl $(FLOW_ROOT)/flow/engine/macro_clocks_on.tcl \
-		$(FLOW_ROOT)/flow/common/balance_gates.tcl $(FLOW_ROOT)/flow/engine/hclk_latency.tcl $(LANE_VIEW_FILES) flow-stamps
+		$(FLOW_ROOT)/flow/common/balance_gates.tcl $(FLOW_ROOT)/flow/engine/hclk_latency.tcl \
+		$(FLOW_ROOT)/flow/engine/clock_spread.tcl $(LANE_VIEW_FILES) flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/synth.done: $(ENGINE_BUILD)/stamps/synth.hash | $(LANE_VIEW_FILES)
@@ -228,7 +229,7 @@ $(ENGINE_BUILD)/cts.done: $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/stamps/cts.
 # net again (flow/common/eco.tcl: lane-routed-8's incremental round read 645,557 markers in the router's first
 # pass), which costs the engine about three hours, so hold is repaired here, after the tree stage's repair in the
 # flow mode, which now times the scan modes' hold too (constraints/engine.sdc).
-$(ENGINE_BUILD)/stamps/route.hash: $(FLOW_ROOT)/flow/common/post_grt.tcl flow-stamps
+$(ENGINE_BUILD)/stamps/route.hash: $(FLOW_ROOT)/flow/common/post_grt.tcl $(FLOW_ROOT)/flow/engine/post_grt.tcl flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done $(ENGINE_BUILD)/stamps/route.hash

@@ -89,9 +89,13 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export PLACE_DENSITY = 0.55
 # Slew is repaired again after the timing repair at global route, as in the lane: engine-trial-9 left 76 pins
 # over the limit there, against 21 found before the timing repair
-export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_grt.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# engine-pass-13 missed setup by 21.5 ps at sign-off into the staging SRAMs, repaired to a margin of 0 in the flow
+export SETUP_SLACK_MARGIN = 20
+# Slew and load repair in every stage with the margin of the step after global route (flow/common/post_grt.tcl)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree

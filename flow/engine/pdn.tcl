@@ -14,10 +14,12 @@ add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 carries the lanes' current from the M8 straps down to their M6 straps. At 0.544 um it added 1.5 points of
-# drop in a resistive model of the grid above M6 (5.8% in all against 5.9% in engine-pass-8's sign-off), and the
-# top's signals use a tenth of its tracks, so the straps are 1.6 um wide.
-add_pdn_stripe -grid engine -layer M7 -width 1.6 -spacing 0.128 -pitch 10.8 -offset 2.0
+# M7 carries the lanes' current from the M8 straps down to their M6 straps. The deck allows vertical M7 of at most
+# 0.64 um (M7.W.2): engine-pass-13's 1.6 um straps broke it on 80 shapes. Straps of 0.544 um, which passed the deck
+# in engine-pass-8, every 3.6 um give about the same copper as 1.6 um every 10.8 um; the resistive model of the
+# grid above M6 (flow/engine/grid_model.py --m7 0.544 3.6) gives 1.54% against 1.49% for the wide straps and 1.90%
+# for 0.544 um every 10.8 um. They take a third of M7's tracks, as the wide straps did.
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 3.6 -offset 1.0
 
 # M8 and M9 carry power only. Straps of 1.6 um every 25 um dropped 4.7% on VDD and 5.9% on VSS (engine-pass-8),
 # about three times the engine's share, since that mesh has about 6 ohms a square against the bumps' 16 mA each.
