@@ -8,10 +8,10 @@
 # buffers stand along the way, at most spread_hop apart. The loads near the driver stay where they are, and so do
 # the tree's own buffers, so that its levels keep their balance.
 # balance_gates.tcl and hclk_latency.tcl run after this step, and the timing repair after both.
-set spread_cell BUFx12f_ASAP7_75t_L
-set spread_reach 40.0
-set spread_diameter 30.0
-set spread_hop 60.0
+set ::spread_cell BUFx12f_ASAP7_75t_L
+set ::spread_reach 40.0
+set ::spread_diameter 30.0
+set ::spread_hop 60.0
 
 proc ::spread_xy { iterm } {
   lassign [$iterm getAvgXY] ok x y
@@ -161,14 +161,14 @@ proc ::spread_net { net } {
 }
 
 set ::spread_buffers 0
-set spread_groups 0
-set spread_count 0
+set ::spread_groups 0
+set ::spread_count 0
 foreach net [::spread_nets] {
   set groups [::spread_net $net]
   if { $groups > 0 } {
-    incr spread_count
-    incr spread_groups $groups
+    incr ::spread_count
+    incr ::spread_groups $groups
   }
 }
-puts "clock spread: $spread_groups groups of far loads on $spread_count clock nets, $::spread_buffers buffers"
+puts "clock spread: $::spread_groups groups of far loads on $::spread_count clock nets, $::spread_buffers buffers"
 estimate_parasitics -placement
