@@ -23,21 +23,27 @@ puts "post_cts: $restored clock gates put back on their clock"
 # Buffers that insert_buffer adds are timed with no delay in the same session until the timer is told that the
 # network changed: a far clock net's new buffers read 0 ps and its registers kept their old 169 ps slew, where the
 # same database read again gave 25 ps (run alone on engine-pass-13's 4_cts.odb). Each step below that adds clock
-# buffers is followed by sta::network_changed, so that the next step's arrivals include them.
+# buffers is followed by sta::network_changed, so that the next step's arrivals include them, and by a timing
+# update, since reading a pin's arrival before the timer has rebuilt its graph crashes OpenROAD (signal 11 in
+# Graph::pinVertices, engine-pass-14's first tree stage).
+proc ::timer_refresh {} {
+  sta::network_changed
+  report_wns
+}
 source [file join $engine_hooks .. common clock_taps.tcl]
-sta::network_changed
+::timer_refresh
 source [file join $engine_hooks macro_clocks_on.tcl]
 repair_clock_nets
-sta::network_changed
+::timer_refresh
 estimate_parasitics -placement
 source [file join $engine_hooks clock_spread.tcl]
-sta::network_changed
+::timer_refresh
 source [file join $engine_hooks .. common balance_gates.tcl]
-sta::network_changed
+::timer_refresh
 ::macro_clocks_final
-sta::network_changed
+::timer_refresh
 source [file join $engine_hooks hclk_latency.tcl]
-sta::network_changed
+::timer_refresh
 estimate_parasitics -placement
 
 # Timing repair
