@@ -21,11 +21,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "post_cts: $restored clock gates put back on their clock"
 # Buffers that insert_buffer adds are timed with no delay in the same session until the timer is told that the
-# network changed: a far clock net's new buffers read 0 ps and its registers kept their old 169 ps slew, where the
-# same database read again gave 25 ps (run alone on engine-pass-13's 4_cts.odb). Each step below that adds clock
-# buffers is followed by sta::network_changed, so that the next step's arrivals include them, and by a timing
-# update, since reading a pin's arrival before the timer has rebuilt its graph crashes OpenROAD (signal 11 in
-# Graph::pinVertices, engine-pass-14's first tree stage).
+# network changed. Run alone on engine-pass-13's 4_cts.odb, clock_spread.tcl's new buffers read 0 ps and
+# phase_word[9] kept its 169 ps of clock slew (slow corner, placement estimate); the same database read again
+# had no clock pin over 60 ps, and with the refresh below phase_word[9] read 7.9 ps in the same session. Each step
+# below that adds clock buffers is followed by sta::network_changed, so that the next step's arrivals include
+# them, and by a timing update, since reading a pin's arrival before the timer has rebuilt its graph crashes
+# OpenROAD (signal 11 in Graph::pinVertices, engine-pass-14's first tree stage).
 proc ::timer_refresh {} {
   sta::network_changed
   report_wns
