@@ -219,9 +219,11 @@ $(ENGINE_BUILD)/place.done: $(ENGINE_BUILD)/global_place.done
 	touch $@
 
 # The lanes and SRAMs are taken off the clock before the tree (macro_clocks_off.tcl) and put back on it after, with
-# the clock gates moved onto the register tree (flow/engine/post_cts.tcl)
+# the clock gates moved onto the register tree (flow/engine/post_cts.tcl); then far clock loads get buffers of their
+# own (flow/engine/clock_spread.tcl) on the tree stage's database
 $(ENGINE_BUILD)/cts.done: $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/stamps/cts.hash
 	$(call flow_orfs,engine) PRE_CTS_TCL=$(FLOW_ROOT)/flow/engine/macro_clocks_off.tcl do-cts
+	$(call flow_orfs,engine) run RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/clock_spread.tcl RUN_LOG_NAME_STEM=4_2_clock_spread
 	touch $@
 
 # Global route repairs setup, slew and hold. Its hold repair ran at about 20 moves a minute on 2,035 endpoints in

@@ -1,4 +1,4 @@
-# Clock nets that reach far from their driver
+# Clock nets that reach far from their driver, a step on the tree stage's database (4_cts.odb)
 # engine-pass-13's sign-off read clock slew over the 60 ps limit (TT) on 55 pins, all at the far end of long clock
 # wires that the tree builder and the later steps left: leaves behind the landing clock gates whose registers run
 # 155 um along the spine, a fourth-level hclk net with six registers 146 um from its driver, and the clock taps
@@ -7,7 +7,15 @@
 # spread_diameter, and each group gets a buffer at its centre; where that buffer is still far from the driver, more
 # buffers stand along the way, at most spread_hop apart. The loads near the driver stay where they are, and so do
 # the tree's own buffers, so that its levels keep their balance.
-# balance_gates.tcl and hclk_latency.tcl run after this step, and the timing repair after both.
+# It runs in a session of its own after the tree stage, and global route's repair sees its buffers: in the tree
+# stage's session, buffers added by insert_buffer or in the database were timed at 0 ps (run alone on
+# engine-pass-13's 4_cts.odb, phase_word[9] kept its 169 ps of clock slew there, and read again the database had no
+# clock pin over 60 ps on the placement estimate), and sta::network_changed, which mends that, crashed the stage
+# (signal 11 in Graph::pinVertices) or stopped its later read_sdc (engine-pass-14's first tree stages).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::spread_cell BUFx12f_ASAP7_75t_L
 set ::spread_reach 40.0
 set ::spread_diameter 30.0
@@ -72,6 +80,26 @@ proc ::spread_nets {} {
   return $result
 }
 
+# A buffer at x, y (um) between net and the loads
+proc ::spread_buffer { net loads x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name clock_spread_$::spread_buffers
+  incr ::spread_buffers
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::spread_cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr { int($x * $dbu) }] [expr { int($y * $dbu) }]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc ::spread_net { net } {
   set driver [$net getFirstOutput]
   if { $driver eq "NULL" } {
@@ -126,26 +154,20 @@ proc ::spread_net { net } {
     set far $rest
     set sum_x 0.0
     set sum_y 0.0
-    set pins {}
     foreach entry $group {
       lassign $entry iterm x y
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
-      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
     set x [expr { $sum_x / [llength $group] }]
     set y [expr { $sum_y / [llength $group] }]
     # The group's buffer, then buffers back towards the driver while the wire is longer than a hop
-    set loads $pins
+    set loads {}
+    foreach entry $group {
+      lappend loads [lindex $entry 0]
+    }
     while { 1 } {
-      insert_buffer -buffer_cell $::spread_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name clock_spread -net_name clock_spread
-      set new_net [[lindex [sta::sta_to_db_pin [lindex $loads 0]] 0] getNet]
-      $new_net setSigType CLOCK
-      set buffer [[$new_net getFirstOutput] getInst]
-      incr ::spread_buffers
-      set input [$buffer findITerm A]
-      [$input getNet] setSigType CLOCK
+      set buffer [::spread_buffer $net $loads $x $y]
       set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
       if { $distance <= $::spread_hop } {
         break
@@ -153,7 +175,7 @@ proc ::spread_net { net } {
       set step [expr { $::spread_hop / $distance }]
       set x [expr { $x + ($driver_x - $x) * $step }]
       set y [expr { $y + ($driver_y - $y) * $step }]
-      set loads [list [get_pins "[$buffer getName]/A"]]
+      set loads [list [$buffer findITerm A]]
     }
     incr groups
   }
@@ -171,4 +193,7 @@ foreach net [::spread_nets] {
   }
 }
 puts "clock spread: $::spread_groups groups of far loads on $::spread_count clock nets, $::spread_buffers buffers"
-estimate_parasitics -placement
+global_connect
+detailed_placement
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/4_cts.odb

@@ -20,32 +20,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   incr restored
 }
 puts "post_cts: $restored clock gates put back on their clock"
-# Buffers that insert_buffer adds are timed with no delay in the same session until the timer is told that the
-# network changed. Run alone on engine-pass-13's 4_cts.odb, clock_spread.tcl's new buffers read 0 ps and
-# phase_word[9] kept its 169 ps of clock slew (slow corner, placement estimate); the same database read again
-# had no clock pin over 60 ps, and with the refresh below phase_word[9] read 7.9 ps in the same session. Each step
-# below that adds clock buffers is followed by sta::network_changed, so that the next step's arrivals include
-# them, and by a timing update, since reading a pin's arrival before the timer has rebuilt its graph crashes
-# OpenROAD (signal 11 in Graph::pinVertices, engine-pass-14's first tree stage).
-proc ::timer_refresh {} {
-  sta::network_changed
-  report_wns
-}
 source [file join $engine_hooks .. common clock_taps.tcl]
-::timer_refresh
 source [file join $engine_hooks macro_clocks_on.tcl]
 repair_clock_nets
-::timer_refresh
 estimate_parasitics -placement
-source [file join $engine_hooks clock_spread.tcl]
-::timer_refresh
 source [file join $engine_hooks .. common balance_gates.tcl]
-::timer_refresh
 ::macro_clocks_final
-::timer_refresh
 source [file join $engine_hooks hclk_latency.tcl]
-::timer_refresh
-estimate_parasitics -placement
 
 # Timing repair
 # Port budgets count from the built tree's mean arrival, so the constraints are read again first. The SRAMs' write
