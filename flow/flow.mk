@@ -89,16 +89,15 @@ $(LANE_BUILD)/finish.done: $(LANE_BUILD)/route.done
 	$(call flow_orfs,lane) do-gds
 	touch $@
 
-# ECO round on the routed lane
-# It is not part of the lane's flow: on lane-routed-8 it repaired the 23 pins over the slew limit, but every net
-# routed again read setup -93.4 ps from a new global route and -102.6 ps from the flow's own guides, against
-# -1.7 ps before the round, on its own extraction.
-# Hold repair against extracted parasitics and incremental routing (flow/common/eco.tcl) into the flow variant
-# 'eco', whose final report and GDS are the stock steps. LANE_ECO_SDC names the mode it repairs: the flow mode,
-# with the scan controls free, holds the functional, BIST and shift paths together. Setup is repaired 20 ps inside
-# the limit, against the extraction's optimism, and hold 10 ps, as in the flow. Every signal net is routed again
-# from the flow's guides. The round's setup loss came from its own hold repair (flow/common/eco.tcl, ECO_HOLD), so
-# the lane's round now repairs slew and load alone (LANE_ECO_TIMING = 0); it has not been run this way yet.
+# ECO rounds on the routed lane
+# Slew and load repair against extracted parasitics and incremental routing (flow/common/eco.tcl) into the flow
+# variants 'eco' and 'eco2', whose final report and GDS are the stock steps. On lane-routed-8 the first rounds also
+# repaired hold and lost about 100 ps of setup, through a 205 ps delay cell that their hold repair put on the scan
+# enable trunk, judged without parasitics, so the rounds repair slew and load alone (LANE_ECO_TIMING = 0). Every
+# signal net is routed again from the flow's guides, which moves other nets: the first round left 7 pins over the
+# slew limit at SS, and the second, on the first round's database, left 2 (runs/lane-routed-8.rst). The second
+# round's database is the lane's final one. LANE_ECO_SDC names the mode: the flow mode, with the scan controls
+# free. Each round runs at the thread count that made the recorded database.
 LANE_ECO_SDC ?= $(FLOW_ROOT)/constraints/lane_flow.sdc
 LANE_ECO_SETUP_MARGIN ?= 20
 LANE_ECO_TIMING ?= 0
@@ -108,16 +107,31 @@ LANE_ECO = $(LANE_BUILD)/results/asap7/lane/eco
 $(LANE_BUILD)/stamps/eco.hash: $(FLOW_ROOT)/flow/common/eco.tcl $(LANE_ECO_SDC) flow-stamps
 	$(flow_stamp)
 
+LANE_ECO_CORES ?= 14
+LANE_ECO2_CORES ?= 8
+LANE_ECO2 = $(LANE_BUILD)/results/asap7/lane/eco2
+
+lane_eco_round = $(call flow_orfs,lane) NUM_CORES=$(3) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl \
+	RUN_LOG_NAME_STEM=$(2) ECO_INPUT=$(1) ECO_SDC=$(LANE_ECO_SDC) ECO_SETUP=$(LANE_ECO_TIMING) \
+	ECO_HOLD=$(LANE_ECO_TIMING) ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_REROUTE_ALL=1 \
+	ECO_OUTPUT=$(LANE_BUILD)/results/asap7/lane/$(2)/6_1_fill.odb
+
 $(LANE_BUILD)/eco.done: $(LANE_BUILD)/finish.done $(LANE_BUILD)/stamps/eco.hash
 	mkdir -p $(LANE_ECO)
 	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO)/5_route.sdc
 	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO)/6_1_fill.sdc
-	$(call flow_orfs,lane) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_INPUT=$(LANE_BASE)/6_final.odb ECO_SDC=$(LANE_ECO_SDC) ECO_SETUP=$(LANE_ECO_TIMING) \
-		ECO_HOLD=$(LANE_ECO_TIMING) ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=10 ECO_REROUTE_ALL=1 \
-		ECO_OUTPUT=$(LANE_ECO)/6_1_fill.odb
+	$(call lane_eco_round,$(LANE_BASE)/6_final.odb,eco,$(LANE_ECO_CORES))
 	$(call flow_orfs,lane) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(call flow_orfs,lane) FLOW_VARIANT=eco do-gds
+	touch $@
+
+$(LANE_BUILD)/eco2.done: $(LANE_BUILD)/eco.done
+	mkdir -p $(LANE_ECO2)
+	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO2)/5_route.sdc
+	cp $(LANE_BASE)/5_route.sdc $(LANE_ECO2)/6_1_fill.sdc
+	$(call lane_eco_round,$(LANE_ECO)/6_final.odb,eco2,$(LANE_ECO2_CORES))
+	$(call flow_orfs,lane) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report
+	$(call flow_orfs,lane) FLOW_VARIANT=eco2 do-gds
 	touch $@
 
 # Lane abstract for the engine
@@ -125,11 +139,12 @@ $(LANE_BUILD)/eco.done: $(LANE_BUILD)/finish.done $(LANE_BUILD)/stamps/eco.hash
 # start earlier. A view from global placement (3_3_place_gp) serves only the top's synthesis in CI, since it
 # carries the unbuffered clock net's delay as the lane's insertion delay. Each corner's view is written in a
 # session of its own, or the fast view takes the slow clock-to-output. The source is named from the base
-# variant's results, so the ECO round's database is ../eco/6_final.
-LANE_ABSTRACT_SOURCE ?= 6_final
+# variant's results, so the second ECO round's database, the lane's final one, is ../eco2/6_final.
+LANE_ABSTRACT_SOURCE ?= ../eco2/6_final
 lane_abstract_input = $(or $(if $(filter 3_3_place_gp,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/global_place.done), \
 	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done), \
-	$(if $(filter ../eco/6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/eco.done),$(LANE_BUILD)/finish.done)
+	$(if $(filter ../eco/6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/eco.done), \
+	$(if $(filter ../eco2/6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/eco2.done),$(LANE_BUILD)/finish.done)
 
 # The views' script and constraints count by content too, as a clean checkout gives every file a new date
 LANE_VIEW_INPUTS = $(FLOW_ROOT)/flow/lane/timing_view.tcl $(FLOW_ROOT)/constraints/lane.sdc \
@@ -151,7 +166,7 @@ $(LANE_BUILD)/abstract.done: $(LANE_BUILD)/stamps/abstract.hash
 	$(call lane_view,typical)
 	touch $@
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-eco lane-abstract
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-eco lane-eco2 lane-abstract
 lane-synth: $(LANE_BUILD)/synth.done
 lane-floorplan: $(LANE_BUILD)/floorplan.done
 lane-global-place: $(LANE_BUILD)/global_place.done
@@ -160,6 +175,7 @@ lane-cts: $(LANE_BUILD)/cts.done
 lane-route: $(LANE_BUILD)/route.done
 lane-final: $(LANE_BUILD)/finish.done
 lane-eco: $(LANE_BUILD)/eco.done
+lane-eco2: $(LANE_BUILD)/eco2.done
 lane-abstract: $(LANE_BUILD)/abstract.done
 
 ENGINE_BUILD = $(FLOW_BUILD)/engine
