@@ -768,14 +768,15 @@ M8, M9 1.8 um / 10 um, M7 1.6 um / 10.8 um        1.3%           1.3%           
 ================================================ ============== ============== ==============
 
 The M7 straps were therefore made 1.6 um wide. engine-pass-13's sign-off then found that the deck allows
-vertical M7 wires of at most 0.64 um (rule M7.W.2, 80 shapes), which the model does not know; at 0.544 um the
-model's second row gives 1.9%, so the straps go back to 0.64 um or less, with a finer pitch if the measured drop
-asks for it, in the next floorplan. The top's signals used 11% of M7's tracks in engine-pass-9, so the wider
-straps cost little: in engine-pass-10 the top's wires took 6.4% of M7's remaining resources at global route,
-with no overflow there. The model leaves out the drop in the vias below M7 and inside the lanes, so it is an
-estimate, and the grid has not yet been through sign-off. On the present outline of 508.14 x 254.07 um (Floorplan below), with the same
-load and the same bumps, the model gives 1.33% on M9, 1.34% on M8 and 1.49% at the worst M7 point
-(``python3 flow/engine/grid_model.py`` with its defaults).
+vertical M7 wires of at most 0.64 um (rule M7.W.2, 80 shapes), which the model does not know. From engine-pass-14
+on, the straps are 0.544 um wide, the width that passed the deck in engine-pass-8, every 3.6 um for each net,
+which gives about the copper of 1.6 um every 10.8 um. On the present outline of 508.14 x 254.07 um (Floorplan
+below), with engine-pass-8's load and the same bumps, the model gives 1.37% on M8 and 1.45% at the worst M7 point
+(``python3 flow/engine/grid_model.py`` with its defaults, VDD strap centres from 1.272 um), against 1.34% and 1.49% for 1.6 um every 10.8 um and
+1.90% at the worst M7 point for 0.544 um every 10.8 um. The straps take a third of M7's tracks, as the wide
+straps did; the top's signals used 11% of M7's tracks in engine-pass-9, and in engine-pass-10 the top's wires
+took 6.4% of M7's remaining resources at global route, with no overflow there. The model leaves out the drop in
+the vias below M7 and inside the lanes, so it is an estimate, and the grid has not yet been measured by sign-off.
 
 Floorplan
 ---------
