@@ -50,8 +50,7 @@ include flow/flow.mk
 # Constraints and taps before routing
 FLOW_BUILD ?= $(CURDIR)/$(BUILD)/flow
 LANE_RESULTS := $(FLOW_BUILD)/lane/results/asap7/lane/base
-# The lane's final database is its second ECO round's (flow/flow.mk)
-LANE_FINAL := $(FLOW_BUILD)/lane/results/asap7/lane/eco2
+LANE_FINAL := $(LANE_RESULTS)
 ENGINE_RESULTS := $(FLOW_BUILD)/engine/results/asap7/engine/base
 
 # The top's synthesis reads only the lane's interface, so a view from the lane's global placement serves it here.
@@ -93,7 +92,7 @@ $(ENGINE_RESULTS)/bce_engine_scan.def: $(FLOW_BUILD)/engine/finish.done $(FLOW_B
 	SCAN_ENGINE_DB=$(ENGINE_RESULTS)/6_final.odb SCAN_LANE_DB=$(LANE_FINAL)/6_final.odb SCAN_CHAINS_DEF=$@ \
 		openroad -exit -no_init flow/common/write_scan_chains.tcl
 
-handoff: lane-eco2 lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef $(ENGINE_RESULTS)/bce_engine_scan.def engine-views
+handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef $(ENGINE_RESULTS)/bce_engine_scan.def engine-views
 	mkdir -p $(HANDOFF)/engine $(HANDOFF)/lane
 	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
 	cp $(ENGINE_RESULTS)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef

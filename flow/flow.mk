@@ -95,9 +95,11 @@ $(LANE_BUILD)/finish.done: $(LANE_BUILD)/route.done
 # repaired hold and lost about 100 ps of setup, through a 205 ps delay cell that their hold repair put on the scan
 # enable trunk, judged without parasitics, so the rounds repair slew and load alone (LANE_ECO_TIMING = 0). Every
 # signal net is routed again from the flow's guides, which moves other nets: the first round left 7 pins over the
-# slew limit at SS, and the second, on the first round's database, left 2 (runs/lane-routed-8.rst). The second
-# round's database is the lane's final one. LANE_ECO_SDC names the mode: the flow mode, with the scan controls
-# free. Each round runs at the thread count that made the recorded database.
+# slew limit at SS, and the second, on the first round's database, left 2 (runs/lane-routed-8.rst). Both rounds'
+# layouts miss the lvs check: sign-off found M2 shapes of the database at scan flops' pins missing from their GDS
+# (9 and 10), which the base flow's layout does not show, so the lane's final database stays the base flow's.
+# LANE_ECO_SDC names the mode: the flow mode, with the scan controls free. Each round runs at the thread count that
+# made the recorded database.
 LANE_ECO_SDC ?= $(FLOW_ROOT)/constraints/lane_flow.sdc
 LANE_ECO_SETUP_MARGIN ?= 20
 LANE_ECO_TIMING ?= 0
@@ -139,8 +141,8 @@ $(LANE_BUILD)/eco2.done: $(LANE_BUILD)/eco.done
 # start earlier. A view from global placement (3_3_place_gp) serves only the top's synthesis in CI, since it
 # carries the unbuffered clock net's delay as the lane's insertion delay. Each corner's view is written in a
 # session of its own, or the fast view takes the slow clock-to-output. The source is named from the base
-# variant's results, so the second ECO round's database, the lane's final one, is ../eco2/6_final.
-LANE_ABSTRACT_SOURCE ?= ../eco2/6_final
+# variant's results, so the ECO rounds' databases are ../eco/6_final and ../eco2/6_final.
+LANE_ABSTRACT_SOURCE ?= 6_final
 lane_abstract_input = $(or $(if $(filter 3_3_place_gp,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/global_place.done), \
 	$(if $(filter 4_cts,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/cts.done), \
 	$(if $(filter ../eco/6_final,$(LANE_ABSTRACT_SOURCE)),$(LANE_BUILD)/eco.done), \

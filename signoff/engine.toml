@@ -132,7 +132,7 @@ sources.VSS = [
 [[macro]]
 name = "bce_lane"
 lef = "build/flow/lane/results/asap7/lane/base/bce_lane.lef"
-gds = "build/flow/lane/results/asap7/lane/eco2/6_final.gds"
+gds = "build/flow/lane/results/asap7/lane/base/6_final.gds"
 lib = { slow = "build/flow/lane/results/asap7/lane/base/bce_lane_slow.lib", typical = "build/flow/lane/results/asap7/lane/base/bce_lane_typical.lib", fast = "build/flow/lane/results/asap7/lane/base/bce_lane_fast.lib" }
 
 # Staging buffers and record banks

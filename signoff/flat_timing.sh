@@ -5,10 +5,11 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 flow_build=${FLOW_BUILD:-build/flow}
 engine_results=$flow_build/engine/results/asap7/engine/base
+lane_results=$flow_build/lane/results/asap7/lane/base
 export FLAT_ENGINE_NETLIST=${FLAT_ENGINE_NETLIST:-$engine_results/6_final.v}
-export FLAT_LANE_NETLIST=${FLAT_LANE_NETLIST:-$flow_build/lane/results/asap7/lane/eco2/6_final.v}
+export FLAT_LANE_NETLIST=${FLAT_LANE_NETLIST:-$lane_results/6_final.v}
 export FLAT_ENGINE_SPEF=${FLAT_ENGINE_SPEF:-$engine_results/6_final.spef}
-export FLAT_LANE_SPEF=${FLAT_LANE_SPEF:-$flow_build/lane/results/asap7/lane/eco2/6_final.spef}
+export FLAT_LANE_SPEF=${FLAT_LANE_SPEF:-$lane_results/6_final.spef}
 work=${FLAT_WORK:-build/ownchecks/flat_timing}
 jobs=${FLAT_JOBS:-4}
 mkdir -p "$work"
