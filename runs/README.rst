@@ -32,6 +32,7 @@ lane-routed-7 (sign-off)          60fe29b   GDS, sign-off   +24.8     0         
 lane-routed-8 (sign-off)          8709b03   GDS, sign-off   +7.9      0          +0.2       0         0       57.18% util, FAIL: slew (23 pins)
 lane-routed-8 ECO (guides kept)   12a6a7f   GDS             -101.3 *  -10,389 *  +8.3 **    n/a       0       12 pins over slew, not used
 lane-routed-8 ECO (slew only)     a214c56   GDS             pass      0          pass       n/a       0       sign-off slack passes; 7 pins over slew
+lane-routed-8 ECO 2 (slew only)   861b549   GDS, sign-off   +5.7      0          +4.9       n/a       0       2 pins over slew; FAIL: lvs, drc, routing
 engine-pass-2                     7e4fa92   detailed route  +19.9 *   0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 engine-pass-3                     e1e5e1d   detailed route  -378.5 *  -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
 engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *   -80.8 *    0         n/a     55,364 top cells, 8,231 hold buffers
@@ -78,6 +79,8 @@ Records of the runs that decided something:
   scan modes' paths between them meet hold; the tree stage's hold repair starts at -114 ps instead of -248 ps.
 - `engine-pass-12.rst`: with repeaters at the lanes' scan outputs the tree stage's setup miss falls from
   -55.4 to -13.1 ps; the run was left in the tree stage.
+- `lane-routed-8.rst` (second slew-only round): 2 pins over the slew limit, but the ECO rounds' own detailed
+  route leaves a layout that fails lvs, routing and the deck, so the base database stays the lane's final one.
 - `lane-routed-8.rst` (slew-only round): with the ECO round's hold repair left out, the round keeps the lane's
   setup (sign-off's slack passes in every mode) and the scan enable pins' slew at FF, but 7 bank pins at SS miss.
 - `lane-routed-8.rst`: a leaf for each SRAM clock pin closes the lane's clock slew (33.7 ps at TT); slew on

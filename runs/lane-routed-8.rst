@@ -92,3 +92,30 @@ electrical fails on 7 pins at SS over the 320 ps slew limit, worst ``u_banks/pla
 19 scan enable pins at FF pass. The base database had 4 pins at SS (345.2 ps) and 19 at FF. Routing every net
 again moved the banks' nets, and the new misses lie on nets that the round's repair, judged before the new
 routes, did not see. The round's database is not the lane's final one; the other checks were not run on it.
+
+
+Second slew-only round, and the rounds' layouts
+-----------------------------------------------
+
+The same round on the first round's database (``make lane-eco2``, flow variant eco2, 8 threads; commit
+861b549 put it in flow/flow.mk with the parameters it ran with): against the first round's extraction the
+repair found 43 slew misses within its 25% margin, resized 4 cells and added 12 buffers on 42 nets (28 nets
+changed); every net was routed again, the router going from 16,618 markers after its first pass to none
+(54 minutes, 22.6 GB at its peak).
+
+``signoff run`` with ``--only slack,electrical,clocks`` on it (a copy of signoff/lane.toml naming the eco2
+variant's 6_final.odb and GDS): slack passes in every mode at every corner (72 of 72 items; setup +5.7 ps, hold
++4.9 ps), clocks passes (20 of 20), and electrical fails on 2 pins at SS only, ``u_banks/u_sram0/_1085_/A`` at
+396.8 ps and ``u_banks/u_sram0/wire8500/Y`` at 378.3 ps against 320 ps; the load miss is gone.
+
+The full ``signoff run signoff/lane.toml`` on that database then failed three checks that the base database
+passes: lvs (gds/wires: 10 M2 shapes of the database, at pins of scan flops such as
+``u_datapath/g_unit[5].u_unit/u_multiplier/rows_q[93]``, missing from the GDS), routing (min-area and
+corner-spacing violations on M2 to M6, 14,179 min-area ones on M2 alone) and drc (the deck's V1.M2.EN.2 on
+15,546 shapes, M3.S.6 on 1,224, M2.S.6 on 120 and more), with 25 checks passing and electrical open. The router
+of the round reported no violation, so the round's own detailed route, run in a session that reads the final
+database rather than the flow's route stage, leaves the wires short of the deck's rules where the flow's route
+stage does not; the first round shows the same lvs miss (``--only lvs``: 9 shapes, several at the same places).
+The difference between the two sessions' routers was not found in this pass. Both rounds' databases are
+therefore not used: the lane's final database stays the base flow's, whose electrical miss (23 pins) stands,
+and the same ECO script (flow/common/eco.tcl) cannot serve the engine until its layout passes the deck.
