@@ -7,7 +7,11 @@
 set engine_max_wire 120
 set engine_max_fanout 40
 source [file join [file dirname [file normalize [info script]]] .. common post_grt.tcl]
+# The repair reads placement estimates: on global-route parasitics each new repeater made the router find pin
+# access and route again before the next one, and the repair had not finished after 13 minutes at 59,000 of
+# 70,000 nets (engine-pass-14's first route stage). The nets it changes are routed once, at the end.
 global_route -start_incremental
+estimate_parasitics -placement
 set_max_fanout $engine_max_fanout [current_design]
 repair_design -max_wire_length $engine_max_wire -slew_margin 20 -cap_margin 20 -verbose
 detailed_placement
