@@ -249,11 +249,12 @@ $(ENGINE_BUILD)/cts.done: $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/stamps/cts.
 # net again (flow/common/eco.tcl: lane-routed-8's incremental round read 645,557 markers in the router's first
 # pass), which costs the engine about three hours, so hold is repaired here, after the tree stage's repair in the
 # flow mode, which now times the scan modes' hold too (constraints/engine.sdc).
-$(ENGINE_BUILD)/stamps/route.hash: $(FLOW_ROOT)/flow/common/post_grt.tcl $(FLOW_ROOT)/flow/engine/post_grt.tcl flow-stamps
+$(ENGINE_BUILD)/stamps/route.hash: $(FLOW_ROOT)/flow/common/post_grt.tcl $(FLOW_ROOT)/flow/engine/post_grt.tcl \
+		$(FLOW_ROOT)/flow/engine/pre_grt.tcl flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done $(ENGINE_BUILD)/stamps/route.hash
-	$(call flow_orfs,engine) do-route
+	$(call flow_orfs,engine) PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/engine/pre_grt.tcl do-route
 	$(call unique_names,engine)
 	touch $@
 
