@@ -14,11 +14,11 @@ The design is not signed off. The lane of run lane-routed-8 (flow of
 commit 8709b03 on the frozen RTL, each SRAM clock pin on a leaf of its own) routed with no marker, and its full
 `signoff run` passed 26 checks, clocks among them (33.7 ps of clock slew at TT, where lane-routed-7 had 68.0 ps),
 with setup +7.9 ps and hold +0.2 ps in every mode; it failed electrical on 23 pins over the slew limit after
-routing (up to 345.2 ps against 320 ps). ECO rounds that repaired those pins and routed every net again lost
-about 100 ps of setup, through their own hold repair, which put a 205 ps delay cell on the scan enable trunk
-(runs/lane-routed-8.rst). A slew-only round then kept every mode's slack (sign-off's slack check passes on it)
-and cleared the 19 pins at FF, but left 7 bank pins at SS at up to 458.3 ps and one output 0.13 fF over its
-load limit, so the lane's final database stays the base flow's and electrical stays open.
+routing (up to 345.2 ps against 320 ps). Four ECO rounds on it repaired those pins and routed every net again
+(runs/lane-routed-8.rst): the two that also repaired hold lost about 100 ps of setup through their own hold
+repair; the two slew-only rounds kept every mode's slack and left 7, then 2 pins over the limit, but the layout
+of the rounds' own detailed route fails lvs, routing and the deck although its router reports no violation.
+The lane's final database therefore stays the base flow's, and electrical stays open.
 
 The engine of run engine-pass-13 (synthesis of the frozen RTL on the 508.14 x 254.07 um outline, built on
 lane-routed-8's views by the flow of commit f85750e) routed with no violation, and its full `signoff run` (the
@@ -30,6 +30,12 @@ clock, every check that needs those eight registers clocked (structure, crossing
 gate-level tests, and power and ir behind them). flow/engine/clock_pin_fix.tcl now reconnects such a gate on
 the routed database; it has not been through sign-off. The project's own targets pass on it: scan wire share
 5.43% (engine-pass-8: 8.46%), chains within 0.08%, channels 9.86 um, SLVT 17.48%.
+
+engine-pass-14 (this commit's flow) rebuilds the engine with the grid's M7 straps within the deck's width
+rule, far clock loads on buffers of their own, long wires and wide nets buffered before global route, and a
+setup margin of 20 ps (runs/engine-pass-14.rst). Its tree stage ended hold repair at -13.2 ps where
+engine-pass-13's ended at -74.1 ps; it was in detailed routing when this commit was made, and has not been
+through sign-off.
 
 Release 1.0 has not been made: its `make signoff` needs the hand-off, which stops at the scan chain file on
 that database, and the lane's electrical miss and the engine's misses above stand.
@@ -110,25 +116,21 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 Every miss stands in tb/pending with its figure and run.
 
 - Lane: electrical, 23 pins over the slew limit after routing in lane-routed-8 (4 at SS on the banks' nets,
-  19 scan enable pins at FF). The ECO rounds that repaired them and hold lost about 100 ps of setup through
-  their own hold repair, which put a 205 ps delay cell on the scan enable trunk while judging the new nets
-  without parasitics; the lane's round now repairs slew and load alone (flow/flow.mk, LANE_ECO_TIMING = 0),
-  which keeps the slack but leaves 7 bank pins at SS, on nets that routing every net again moved. A second
-  round on that round's database, whose repair sees the new routes, is next. A new lane changes the engine's
-  views, so the engine is built again after it.
-- Engine, from engine-pass-13's sign-off: the grid's M7 straps (1.6 um) break the deck's 0.64 um width rule
-  on 80 shapes, so the grid needs narrower M7 straps sized with flow/engine/grid_model.py, which means a new
-  floorplan and a new engine; one clock gate lost its clock in the tree builder's step (the tree stage now
-  puts such a gate back before its clock taps, and flow/engine/clock_pin_fix.tcl does the same on a routed
-  database, neither yet through sign-off); setup -21.5 ps at the staging SRAMs' write data, hold -9.1 ps on
-  one endpoint, 57 pins over the slew limit and 196 ps of clock slew on hclk's tree remain for an ECO round
-  on the routed database, which routes every net again (about 2.5 hours for the engine); the drop on the
-  present grid is not yet measured.
-- An ECO round routes every net again in detail: with only the touched nets' wires removed, the router
-  routed the lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage,
-  which touches one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes
-  cannot be added inside the flow's stages (a scene defined after loading stops it when wires are estimated),
-  so mode-aware repair goes through the flow mode, which now times the scan modes' hold.
+  19 scan enable pins at FF). The slew-only ECO rounds (flow/flow.mk, `make lane-eco`, `make lane-eco2`) bring
+  it to 2 pins, but their layout fails lvs, routing and the deck (flow/common/eco.tcl's detailed route, in a
+  session that reads the final database, breaks rules that the flow's route stage keeps; the cause is not yet
+  found), so neither round's database is used.
+- Engine: engine-pass-14 answers engine-pass-13's sign-off misses in the flow (M7 straps of 0.544 um, far
+  clock loads, long wires and wide nets, setup margin) and has not been through sign-off; engine-pass-13's
+  figures stand in the table and in tb/pending until it has. The clock gate that engine-pass-13's tree stage
+  left without a clock is put back by the tree stage (no gate needed it in engine-pass-14's tree stage), and
+  flow/engine/clock_pin_fix.tcl does the same on a routed database.
+- An ECO round on a routed database cannot serve either level until its layout passes the deck (above); it
+  also routes every net again in detail: with only the touched nets' wires removed, the router routed the
+  lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage, which touches
+  one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes cannot be added
+  inside the flow's stages (a scene defined after loading stops it when wires are estimated), so mode-aware
+  repair goes through the flow mode, which now times the scan modes' hold.
 - Release 1.0 needs one `make signoff` from a clean checkout. The stages are content-stamped, so a clean
   checkout reuses a build folder whose stages are current; the hand-off and the signoff target's parts were
   made ready for it (the engine's views, abstract and chain file count their scripts by content, and the
