@@ -61,3 +61,34 @@ Global route
 
 The step before global route found 143 slew misses, 246 nets over 40 loads and 348 wires over 120 um, and added
 1,142 buffers on 600 nets (49 s).
+
+Global routing (14 threads): no overflow (22.66% of the resources, 674,520 um; engine-pass-13 22.37%, 665,663 um).
+Setup repair (flow mode, global-route estimates, margin 20 ps) started at -259.3 ps on 1,230 endpoints and
+ended at -4.5 ps on 9; hold repair started at -111.7 ps on 1,134 endpoints (TNS -10,278 ps) and stopped at
+-85.3 ps (TNS -1,433 ps) with 199 buffers, unable to go further (RSZ-0064), on ``u_axi_write/out_count[1]``
+from ``m_axi_wready``; the stage's repair took 30 minutes. The slew round after it added 87 buffers on 44 nets.
+
+The hold miss is the capture clock's: on global-route estimates at FF, ``clknet_4_7_0_clk_regs``, a fourth-level
+net of ``clk``'s register tree from (238, 77) um to nine leaf buffers 50 to 70 um east of it, is routed over
+251.9 um with 43.5 fF of wire, and its leaves' inputs see 391 to 433 ps of slew and arrive 130 to 144 ps after
+its driver's output (report_net and the arrivals on 5_1_grt.odb). On the tree stage's placement estimates (clock
+wires on M5) the same leaves were balanced. engine-pass-13's global route had trunk slews up to 222 ps
+(``u_dealer/send_clk``'s leaves) and 46 clock buffer inputs over 100 ps; engine-pass-14 has 54, the worst the
+nine above. clock_spread.tcl moves sinks only, not the tree's own levels.
+
+Each mode at each corner on the global-routed database (flow/common/mode_timing.tcl, placement estimates, as in
+engine-pass-13's record):
+
+========  ==========  ==========  =========  =========
+Mode      Setup SS    Setup FF    Hold SS    Hold FF
+========  ==========  ==========  =========  =========
+func      -56.5       +174.4      -1.3       -0.1
+mbist     -56.5       +174.4      -1.3       -0.1
+shift     +224.2      +296.9      -1.3       -0.1
+capture   +224.2      +296.9      -1.3       -0.1
+========  ==========  ==========  =========  =========
+
+On placement estimates the same endpoint misses setup instead (-56.5 ps, TNS -629 ps in func): the hold
+repair's 104 ps delay cell (``hold17779``) stays on the ``m_axi_wready`` path while the capture clock, estimated
+on M5, comes 124 ps earlier. Which of the two estimates extraction follows decides the endpoint; detailed routing
+was started on this database.
