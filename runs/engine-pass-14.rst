@@ -88,7 +88,7 @@ shift     +224.2      +296.9      -1.3       -0.1
 capture   +224.2      +296.9      -1.3       -0.1
 ========  ==========  ==========  =========  =========
 
-On placement estimates the same endpoint misses setup instead (-56.5 ps, TNS -629 ps in func): the hold
-repair's 104 ps delay cell (``hold17779``) stays on the ``m_axi_wready`` path while the capture clock, estimated
-on M5, no longer comes late through that trunk net. Which of the two estimates extraction follows decides the endpoint; detailed routing
-was started on this database.
+On placement estimates the same endpoint misses setup instead (-56.5 ps, TNS -629 ps in func): the hold repair's
+104 ps delay cell (``hold17779``) stays on the ``m_axi_wready`` path while the capture clock, estimated on M5, no
+longer comes late through that trunk net. Which of the two estimates extraction follows decides the endpoint;
+detailed routing was started on this database.
