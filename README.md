@@ -61,7 +61,7 @@ Figures name the run that made them; the runs are recorded in runs/ with their c
 | Setup, lane, 909 ps | met in every mode, SS to FF | +7.9 ps at SS (func and mbist), +124.4 ps in shift and capture | lane-routed-8 sign-off |
 | Hold, lane | met in every mode | +0.2 ps at FF in every mode | lane-routed-8 sign-off |
 | Clock slew, lane | at most 60 ps at TT | 33.7 ps (pass); port skew 41.7 ps at SS against 45.45 ps | lane-routed-8 sign-off |
-| Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss) | lane-routed-8 sign-off |
+| Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss); the second slew-only ECO round leaves 2 pins at SS (396.8 ps), but its layout fails lvs, routing and the deck | lane-routed-8 sign-off; its ECO round 2 sign-off |
 | Setup, engine | met in every mode, SS to FF | -21.5 ps at SS in func (31 endpoints, the staging SRAMs' write data) and -6.7 ps in mbist (miss); +171.8 ps in shift and capture (flat timing) | engine-pass-13 sign-off, signoff/flat_timing.sh |
 | Hold, engine | met in every mode | -9.1 ps at FF in every mode (1 endpoint) and -4.3 ps at SS in shift and capture (1 endpoint) (miss); engine-pass-8 read -213 ps | engine-pass-13 sign-off |
 | Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 195.95 ps at TT on 55 of 11,308 pins, the worst on hclk's tree (miss); port skew 42.8 ps at FF (pass) | engine-pass-13 sign-off |
