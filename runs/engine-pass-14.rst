@@ -71,7 +71,8 @@ from ``m_axi_wready``; the stage's repair took 30 minutes. The slew round after 
 The hold miss is the capture clock's: on global-route estimates at FF, ``clknet_4_7_0_clk_regs``, a fourth-level
 net of ``clk``'s register tree from (238, 77) um to nine leaf buffers 50 to 70 um east of it, is routed over
 251.9 um with 43.5 fF of wire, and its leaves' inputs see 391 to 433 ps of slew and arrive 130 to 144 ps after
-its driver's output (report_net and the arrivals on 5_1_grt.odb). On the tree stage's placement estimates (clock
+its driver's output (report_net and the arrivals on 5_1_grt.odb); its guides run 151 um on M4 and 108 um on M5,
+about twice the distance, and it has no non-default rule. On the tree stage's placement estimates (clock
 wires on M5) the same leaves were balanced. engine-pass-13's global route had trunk slews up to 222 ps
 (``u_dealer/send_clk``'s leaves) and 46 clock buffer inputs over 100 ps; engine-pass-14 has 54, the worst the
 nine above. clock_spread.tcl moves sinks only, not the tree's own levels.
