@@ -96,8 +96,9 @@ $(LANE_BUILD)/finish.done: $(LANE_BUILD)/route.done
 # enable trunk, judged without parasitics, so the rounds repair slew and load alone (LANE_ECO_TIMING = 0). Every
 # signal net is routed again from the flow's guides, which moves other nets: the first round left 7 pins over the
 # slew limit at SS, and the second, on the first round's database, left 2 (runs/lane-routed-8.rst). Both rounds'
-# layouts miss the lvs check: sign-off found M2 shapes of the database at scan flops' pins missing from their GDS
-# (9 and 10), which the base flow's layout does not show, so the lane's final database stays the base flow's.
+# layouts missed lvs, routing and the deck, since the script extracted parasitics, which drops the router's
+# patches, before writing its database; it now writes first, but the rounds have not been run again, so the
+# lane's final database stays the base flow's.
 # LANE_ECO_SDC names the mode: the flow mode, with the scan controls free. Each round runs at the thread count that
 # made the recorded database.
 LANE_ECO_SDC ?= $(FLOW_ROOT)/constraints/lane_flow.sdc

@@ -79,8 +79,9 @@ Records of the runs that decided something:
   scan modes' paths between them meet hold; the tree stage's hold repair starts at -114 ps instead of -248 ps.
 - `engine-pass-12.rst`: with repeaters at the lanes' scan outputs the tree stage's setup miss falls from
   -55.4 to -13.1 ps; the run was left in the tree stage.
-- `lane-routed-8.rst` (second slew-only round): 2 pins over the slew limit, but the ECO rounds' own detailed
-  route leaves a layout that fails lvs, routing and the deck, so the base database stays the lane's final one.
+- `lane-routed-8.rst` (second slew-only round): 2 pins over the slew limit, but the ECO rounds' layout fails
+  lvs, routing and the deck, since their script extracted parasitics, which drops the router's patches, before
+  writing the database; the base database stays the lane's final one.
 - `lane-routed-8.rst` (slew-only round): with the ECO round's hold repair left out, the round keeps the lane's
   setup (sign-off's slack passes in every mode) and the scan enable pins' slew at FF, but 7 bank pins at SS miss.
 - `lane-routed-8.rst`: a leaf for each SRAM clock pin closes the lane's clock slew (33.7 ps at TT); slew on

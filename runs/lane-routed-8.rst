@@ -116,6 +116,12 @@ corner-spacing violations on M2 to M6, 14,179 min-area ones on M2 alone) and drc
 of the round reported no violation, so the round's own detailed route, run in a session that reads the final
 database rather than the flow's route stage, leaves the wires short of the deck's rules where the flow's route
 stage does not; the first round shows the same lvs miss (``--only lvs``: 9 shapes, several at the same places).
-The difference between the two sessions' routers was not found in this pass. Both rounds' databases are
+The cause was found afterwards (below). Both rounds' databases are
 therefore not used: the lane's final database stays the base flow's, whose electrical miss (23 pins) stands,
 and the same ECO script (flow/common/eco.tcl) cannot serve the engine until its layout passes the deck.
+
+Cause of the rounds' layout misses. ``signoff run --only routing`` on the second round's 6_1_fill.odb (the
+database as the round wrote it) read the same misses and noted that no wire has a patch: extract_parasitics
+drops the wires' patches from the database, and flow/common/eco.tcl extracted before writing it (and extracted
+the input before its repair). The script now reads the input database's own SPEF before the repair and
+extracts only after writing its output; the rounds have not been run again with it.

@@ -46,11 +46,25 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 
+# Parasitics
+# extract_parasitics drops the wires' patches (the router's min-area and similar shapes) from the database. The
+# lane's rounds extracted before writing it, and their layouts failed sign-off's lvs (M2 shapes missing from the
+# GDS), routing (14,179 min-area misses on M2) and the deck (V1.M2.EN.2 on 15,546 shapes), although their router
+# had left none; sign-off noted that no wire had a patch (runs/lane-routed-8.rst). So the round reads the input
+# database's own SPEF, which the final stage wrote from the same extraction rules, and extracts only after the
+# output database is written.
 define_process_corner -ext_model_index 0 X
 proc eco_extract { tag } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/eco_${tag}.spef
   write_spef $spef
+  read_spef $spef
+}
+proc eco_read_input_spef {} {
+  set spef [file rootname $::env(ECO_INPUT)].spef
+  if { ![file exists $spef] } {
+    error "eco: $spef, the input database's parasitics, is missing"
+  }
   read_spef $spef
 }
 
@@ -186,7 +200,7 @@ proc eco_steps { count } {
   return $steps
 }
 
-eco_extract before
+eco_read_input_spef
 eco_report before
 
 set before [eco_net_signatures $block]
@@ -284,7 +298,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+write_db $::env(ECO_OUTPUT)
+
 eco_extract after
 eco_report after
-
-write_db $::env(ECO_OUTPUT)

@@ -17,7 +17,8 @@ with setup +7.9 ps and hold +0.2 ps in every mode; it failed electrical on 23 pi
 routing (up to 345.2 ps against 320 ps). Four ECO rounds on it repaired those pins and routed every net again
 (runs/lane-routed-8.rst): the two that also repaired hold lost about 100 ps of setup through their own hold
 repair; the two slew-only rounds kept every mode's slack and left 7, then 2 pins over the limit, but the layout
-of the rounds' own detailed route fails lvs, routing and the deck although its router reports no violation.
+of the rounds fails lvs, routing and the deck, since their script dropped the router's patches by extracting
+parasitics before writing the database (now fixed, not yet run again).
 The lane's final database therefore stays the base flow's, and electrical stays open.
 
 The engine of run engine-pass-13 (synthesis of the frozen RTL on the 508.14 x 254.07 um outline, built on
@@ -117,15 +118,15 @@ Every miss stands in tb/pending with its figure and run.
 
 - Lane: electrical, 23 pins over the slew limit after routing in lane-routed-8 (4 at SS on the banks' nets,
   19 scan enable pins at FF). The slew-only ECO rounds (flow/flow.mk, `make lane-eco`, `make lane-eco2`) bring
-  it to 2 pins, but their layout fails lvs, routing and the deck (flow/common/eco.tcl's detailed route, in a
-  session that reads the final database, breaks rules that the flow's route stage keeps; the cause is not yet
-  found), so neither round's database is used.
+  it to 2 pins, but their layout fails lvs, routing and the deck: flow/common/eco.tcl extracted parasitics,
+  which drops the router's patches, before writing its database. It now writes first; the rounds have not been
+  run again, so neither round's database is used.
 - Engine: engine-pass-14 answers engine-pass-13's sign-off misses in the flow (M7 straps of 0.544 um, far
   clock loads, long wires and wide nets, setup margin) and has not been through sign-off; engine-pass-13's
   figures stand in the table and in tb/pending until it has. The clock gate that engine-pass-13's tree stage
   left without a clock is put back by the tree stage (no gate needed it in engine-pass-14's tree stage), and
   flow/engine/clock_pin_fix.tcl does the same on a routed database.
-- An ECO round on a routed database cannot serve either level until its layout passes the deck (above); it
+- An ECO round's layout has not yet passed the deck (above, fixed in the script but not yet run); a round
   also routes every net again in detail: with only the touched nets' wires removed, the router routed the
   lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage, which touches
   one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes cannot be added
