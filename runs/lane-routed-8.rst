@@ -112,13 +112,10 @@ The full ``signoff run signoff/lane.toml`` on that database then failed three ch
 passes: lvs (gds/wires: 10 M2 shapes of the database, at pins of scan flops such as
 ``u_datapath/g_unit[5].u_unit/u_multiplier/rows_q[93]``, missing from the GDS), routing (min-area and
 corner-spacing violations on M2 to M6, 14,179 min-area ones on M2 alone) and drc (the deck's V1.M2.EN.2 on
-15,546 shapes, M3.S.6 on 1,224, M2.S.6 on 120 and more), with 25 checks passing and electrical open. The router
-of the round reported no violation, so the round's own detailed route, run in a session that reads the final
-database rather than the flow's route stage, leaves the wires short of the deck's rules where the flow's route
-stage does not; the first round shows the same lvs miss (``--only lvs``: 9 shapes, several at the same places).
-The cause was found afterwards (below). Both rounds' databases are
-therefore not used: the lane's final database stays the base flow's, whose electrical miss (23 pins) stands,
-and the same ECO script (flow/common/eco.tcl) cannot serve the engine until its layout passes the deck.
+15,546 shapes, M3.S.6 on 1,224, M2.S.6 on 120 and more), with 25 checks passing and electrical open. The router of
+the round had reported no violation. The first round shows the same lvs miss (``--only lvs``: 9 shapes, several at
+the same places). Both rounds' databases are therefore not used: the lane's final database stays the base flow's,
+whose electrical miss (23 pins) stands.
 
 Cause of the rounds' layout misses. ``signoff run --only routing`` on the second round's 6_1_fill.odb (the
 database as the round wrote it) read the same misses and noted that no wire has a patch: extract_parasitics
