@@ -47,6 +47,7 @@ engine-pass-10 (own folders)      8709b03   global route    -52.8 *   -4,451 *  
 engine-pass-11 (own folders)      fbb628e   global route    -36.8 *   -97.9 *    -13.0 *    0         n/a     508.14 x 254.07 um, 5,757 hold buffers
 engine-pass-12                    e0cd84a   tree (ended)    -13.1     -25.6      -85.9 ***  n/a       n/a     ended with the session in hold repair
 engine-pass-13 (sign-off)         f85750e   GDS, sign-off   -21.5     -292       -9.1       0         80 **  68,022 cells, 84.9% of the core, 13 hclk chain buffers
+engine-pass-14                    32a3041   global route    -4.5 *    -7.1 *     -85.3 *    0         n/a     in detailed routing; 1,142 pre-route buffers
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
@@ -75,6 +76,8 @@ count of the kit's deck on the GDS (the router itself left none).
 
 Records of the runs that decided something:
 
+- `engine-pass-14.rst`: M7 straps within the deck, far clock loads and long wires buffered; the tree stage's hold
+  repair ends at -13.2 ps, but global route's stops at -85.3 ps behind a clock trunk net routed over 252 um.
 - `engine-pass-13.rst`: ``hclk``'s tree delayed by a buffer chain to ``clk``'s mean arrival, so that the
   scan modes' paths between them meet hold; the tree stage's hold repair starts at -114 ps instead of -248 ps.
 - `engine-pass-12.rst`: with repeaters at the lanes' scan outputs the tree stage's setup miss falls from
@@ -164,5 +167,6 @@ rounds of extra iterations without removing its overflow. In the engine-pass-11 
 stage's repair (flow mode, WNS and endpoint TNS; hold is the tree stage's repair at FF); its record gives each
 mode's timing at that stage. In the lane-routed-8 ECO row, * is the round's final report (flow mode) and ** hold
 on the round's own extraction. In the engine-pass-12 row, setup is the tree stage's repair (flow mode, WNS and
-endpoint TNS) and *** the worst hold endpoint when the session ended, in the middle of the hold repair. In the engine-pass-13 row, TNS is func at SS and ** the deck's
+endpoint TNS) and *** the worst hold endpoint when the session ended, in the middle of the hold repair. In the engine-pass-14 row, * is the global route stage's repair (flow mode, global-route estimates; TNS is
+endpoint TNS). In the engine-pass-13 row, TNS is func at SS and ** the deck's
 M7.W.2 shapes (the grid's M7 straps); the router left none.
