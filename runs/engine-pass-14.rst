@@ -1,8 +1,9 @@
 Engine pass 14: M7 straps within the deck, far clock loads buffered, long wires buffered before global route
-=========================================================================================================
+============================================================================================================
 
-From synthesis, in build/flow/engine, by ``make engine-final NUM_CORES=14`` on lane-routed-8's views (the base
-lane). What changed from engine-pass-13, each against a miss of that run's sign-off:
+From synthesis, in build/flow/engine, by ``make engine-final NUM_CORES=14`` with commit 32a3041's flow (the tree
+stage from commit 78ee349's, the same for that stage), on lane-routed-8's views (the base lane). What changed from
+engine-pass-13, each against a miss of that run's sign-off:
 
 - Grid (flow/engine/pdn.tcl): M7 straps of 0.544 um every 3.6 um for each net, where engine-pass-13's 1.6 um
   straps broke the deck's M7.W.2 (vertical M7 at most 0.64 um) on 80 shapes. The resistive model
