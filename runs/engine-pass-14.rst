@@ -94,3 +94,11 @@ On placement estimates the same endpoint misses setup instead (-56.5 ps, TNS -62
 104 ps delay cell (``hold17779``) stays on the ``m_axi_wready`` path while the capture clock, estimated on M5, no
 longer comes late through that trunk net. Which of the two estimates extraction follows decides the endpoint;
 detailed routing was started on this database.
+What it leaves for the next run
+-------------------------------
+
+- The tree stage estimates clock wires on M5 and straight; global route then took ``clknet_4_7_0_clk_regs``
+  twice as far, and hold repair at global route cannot make up 130 ps of late capture clock. The tree needs its
+  levels judged on wires as routed (or a fourth-level buffer placed with its leaves), before global route.
+- The engine's ECO round (flow/common/eco.tcl), whose layout now keeps the router's patches, is the scripted
+  stage for the last misses on the routed database; it has not been run on either level since that change.
