@@ -35,9 +35,9 @@ the routed database; it has not been through sign-off. The project's own targets
 engine-pass-14 (this commit's flow) rebuilds the engine with the grid's M7 straps within the deck's width rule,
 far clock loads on buffers of their own, long wires and wide nets buffered before global route, and a setup margin
 of 20 ps (runs/engine-pass-14.rst). Its tree stage ended hold repair at -13.2 ps where engine-pass-13's ended at
--74.1 ps, but global route's hold repair stopped at -85.3 ps on one path whose capture clock comes through a tree
-net that global routing took about twice as far as the tree stage estimated. It was in detailed routing when this
-commit was made, and has not been through sign-off.
+-74.1 ps, but global route's hold repair stopped at -85.3 ps (TNS -1,433 ps), where the worst path's capture clock
+comes through a tree net that global routing took about twice as far as the tree stage estimated. It was in
+detailed routing when this commit was made, and has not been through sign-off.
 
 Release 1.0 has not been made: its `make signoff` needs the hand-off, which stops at the scan chain file on
 that database, and the lane's electrical miss and the engine's misses above stand.
