@@ -94,6 +94,9 @@ On placement estimates the same endpoint misses setup instead (-56.5 ps, TNS -62
 104 ps delay cell (``hold17779``) stays on the ``m_axi_wready`` path while the capture clock, estimated on M5, no
 longer comes late through that trunk net. Which of the two estimates extraction follows decides the endpoint;
 detailed routing was started on this database.
+
+Detailed routing (14 threads) read 17,877 violations after its first pass (engine-pass-13: 17,496), 50 minutes
+in; it was still running when this record was written.
 What it leaves for the next run
 -------------------------------
 
