@@ -124,9 +124,10 @@ Transfers
 
 Every register is a 32-bit word. A transfer with HSIZE other than word, a write to a read-only register (ID
 or CLUSTERS_DONE), and a TABLE_DATA_HI access while the ``clk`` side is seen in reset get the two-cycle ERROR
-response and have no effect. Other addresses in the 4 KiB window read 0 and ignore writes, with an OKAY response.
+response and have no effect. The HSIZE rule holds at every address, unused ones included. Other word transfers
+in the 4 KiB window read 0 and ignore writes, with an OKAY response.
 
-Most transfers complete with no wait state. These insert wait states:
+Every transfer not in this table completes with no wait state:
 
 ==================================== =====================================================================
 Transfer                             Waits until
@@ -134,7 +135,9 @@ Transfer                             Waits until
 write of CONTROL with a bit set      the previous command has crossed into ``clk`` (a few cycles)
 write of TABLE_DATA_HI               the previous command has crossed into ``clk``
 read of TABLE_DATA_HI                the entry has come back from ``clk`` (about 10 ``hclk`` cycles)
-read of STATUS or CLUSTERS_DONE      after ``hresetn`` or a ``clk`` reset, the first status from ``clk``
+read of STATUS or CLUSTERS_DONE      after ``hresetn`` or a ``clk`` reset, the first status from ``clk``,
+                                     but while the ``clk`` side is seen in reset it is answered at once,
+                                     with busy 0
 any transfer in the first cycles     the synchronised ``hresetn`` has risen (at most 2 cycles)
 after ``hresetn``
 ==================================== =====================================================================
@@ -176,7 +179,9 @@ The GAIN registers receive the run's final ``G`` when it is done, so a series of
 one to the next. After an abort or a ``clk`` reset they keep the values the run started with.
 
 CLUSTERS_DONE starts from 0 at each run start and counts clusters whose record and call write responses have
-both arrived. It keeps its value after the run.
+both arrived with OKAY. Until the start has reached ``clk``, a few ``hclk`` cycles after the write, it may still
+read the previous run's count. It keeps its value after the run, and after ``hresetn`` it shows the ``clk``
+side's count again from the first status.
 
 STATUS:
 
@@ -189,7 +194,7 @@ Bit   Name             Access      Set by
 3     axi_error        W1C         an RRESP or BRESP other than OKAY
 4     start_refused    W1C         a start during a run or BIST, or while the ``clk`` side is in reset
 5     bist_active      RO          BIST running
-6     clk_reset_seen   W1C         the ``hclk`` side seeing the ``clk`` side go into reset
+6     clk_reset_seen   W1C         the ``hclk`` side, while out of reset, seeing the ``clk`` side go into reset
 ===== ================ =========== ========================================================================
 
 Writing 1 to a W1C bit clears it. ``irq`` is the OR of the STATUS bits 1 to 4 whose IRQ_ENABLE bit is set,
@@ -208,8 +213,9 @@ written.
 Interrupt
 ---------
 
-``irq`` is a level on ``hclk``. It is low while ``hresetn`` is low and rises one ``hclk`` cycle after an
-enabled STATUS event. It falls when the event bit is cleared or its enable is.
+``irq`` is a level on ``hclk``. It is cleared at the first ``hclk`` edge after ``hresetn`` falls and stays low
+while ``hresetn`` is low. It rises one ``hclk`` cycle after an enabled STATUS event, and falls when the event
+bit is cleared or its enable is.
 
 Test access port
 ----------------
@@ -269,8 +275,9 @@ BIST through the TAP
 BIST is started by one BIST_START scan and read by BIST_RESULT scans. Every Capture-DR takes a new snapshot,
 so the instruction register can stay at BIST_RESULT while the result is polled:
 
-#. Shift BIST_START (0x8) into the instruction register and a 1 through its data register. Update-DR sends
-   the request to ``clk``.
+#. Shift BIST_START (0x8) into the instruction register and a 1 through its data register. The request
+   leaves the TAP for ``clk`` at the rising ``tck`` edge that leaves Update-DR, so a BIST does not start while
+   ``tck`` is stopped in Update-DR.
 #. Shift BIST_RESULT (0x9) into the instruction register.
 #. Repeat 184-bit data scans until done or refused reads 1. With done at 1, pass gives the verdict. Macro
    ``k`` has passed when fail bit ``4 + k`` is 0, and its address field then reads 0. A failed macro's field
@@ -389,13 +396,15 @@ Case                                             Outcome
 ================================================ ====================================================================
 AHB transfer in the first ``hclk`` cycle after   completed correctly, with wait states until the synchronised reset
 ``hresetn`` rises                                has risen
-CONTROL.start within 2 ``hclk`` cycles after     refused, start_refused set
-``rst_n`` rises
-CONTROL.start 5 or more ``hclk`` cycles after    runs normally
-``rst_n`` rises
+CONTROL.start whose data phase ends within 2     refused, start_refused set
+``hclk`` cycles after ``rst_n`` rises
+CONTROL.start whose data phase ends 5 or more    runs normally
+``hclk`` cycles after ``rst_n`` rises
 table access before the ``hclk`` side sees the   ERROR response
 ``clk`` side up
-STATUS read after ``rst_n`` rises                busy 0, clk_reset_seen 1
+run parameter write before the first status      taken even while a run goes on, which keeps its own copy
+after ``hresetn``
+STATUS read after ``rst_n`` alone rises          busy 0, clk_reset_seen 1
 AXI after ``rst_n`` rises                        nothing issued until a run starts
 TAP scan after ``trst_n`` rises                  the first DR scan returns IDCODE
 BIST start within 3 ``tck`` cycles after         may be dropped, one later is served

@@ -29,7 +29,7 @@ A run
 Software prepares a run over AHB-Lite. It writes the per-cycle table (phasing priors and noise for each of
 the 128 sequencing cycles), the cluster count N, the sequencing cycle index, three base addresses (records,
 intensities, calls), the gain step and the starting gains, and then sets CONTROL.start. The run copies all
-of these at its start, so the registers can be prepared for the next run while one is going on.
+of these at its start. During a run only the table can be written for the next one.
 
 Cluster ``i`` is dealt to lane ``i mod 4`` as that lane's slot ``i div 4``, so lane ``l`` gets
 ``ceil((N - l) / 4)`` clusters (none if ``N <= l``). For every cluster the engine reads the record at
@@ -356,7 +356,7 @@ normalised to a 17-bit mantissa ``m`` in ``[2^16, 2^17)`` and an exponent ``e``,
 
 which is the reciprocal of the middle of the mantissa's interval in Q0.17. One Newton-Raphson step follows,
 ``t = m * seed >> 17``, ``r1 = seed * (2^17 - t) >> 16``. The seed is within 2^-9 of the reciprocal over the
-whole interval, and after the step the error is below 1.6 x 10^-5 (2^-16), set by the rounding of the two
+whole interval, and after the step the error is below 1.6 x 10^-5, set by the rounding of the two
 products. ``S^-1`` is then ``[s11, -s01; -s01, s00] * r1`` with the exponent carried as a variable right
 shift of ``e - 12`` in the scores and ``e - 15`` in the Kalman gain. The gain filter uses the same
 reciprocal for its own determinant and for the norm of a batch.
@@ -455,8 +455,9 @@ A run ends in one of three ways.
 
 * Done. After the last write response the final ``G`` goes to the GAIN registers, STATUS.done is set and busy
   falls.
-* Abort. CONTROL.abort, or any read or write response other than OKAY, stops the run. No new AR or AW is
-  issued. The lanes, the drain and the collector keep running until every write burst already issued has
+* Abort. CONTROL.abort, or any read or write response other than OKAY, stops the run. An AR or AW can still be
+  presented in the ``clk`` cycle after an error response or after the abort command reaches ``clk``, and none
+  later. The lanes, the drain and the collector keep running until every write burst already issued has
   sent WLAST, and every owed R and B is taken. Then the lanes are cleared, STATUS.aborted (and
   STATUS.axi_error for an error response) is set and busy falls. The GAIN registers keep the values the run
   started with.
