@@ -371,6 +371,8 @@ Case                                             Outcome
 ``rst_n`` during other register accesses         completed normally, since the register file is in ``hclk``
 ``rst_n`` during BIST                            BIST stops, result reads neither done nor active
 ``rst_n`` while a BIST start crosses             the start is dropped, result reads neither active nor refused
+``rst_n`` after a BIST start whose acknowledge   the start is not served again, and a start once ``tck`` runs is
+``tck`` has not seen (``tck`` stopped)           served
 ``hresetn`` during an AHB transfer               the transfer is abandoned, and a command already crossing into
                                                  ``clk`` arrives whole or not at all
 ``hresetn`` during a run                         the run goes on and writes correct results, busy reads 1 until it
@@ -399,7 +401,8 @@ STATUS read after ``rst_n`` rises                busy 0, clk_reset_seen 1
 AXI after ``rst_n`` rises                        nothing issued until a run starts
 TAP scan after ``trst_n`` rises                  the first DR scan returns IDCODE
 BIST start within 3 ``tck`` cycles after         may be dropped, one later is served
-``rst_n`` rises
+``rst_n`` rises, or within 5 after ``tck``
+starts again if it stopped with a start raised
 ================================================ ====================================================================
 
 A CONTROL.start between 2 and 5 ``hclk`` cycles after ``rst_n`` rises is either refused or run, depending on

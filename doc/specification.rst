@@ -500,7 +500,10 @@ Crossings
 result. Every crossing is a four-phase request and acknowledge with two-flop synchronisers both ways. The
 payload registers have no reset and change only while the source is idle, so a transfer arrives whole or not
 at all. A third level, the destination's up flag, returns to the source, which drops a request that a
-destination in reset would never acknowledge. Status crosses back as whole snapshots. Commands from
+destination in reset would never acknowledge. The destination leaves reset with its acknowledge high and takes
+no request until it has seen the request low, so a request raised before its reset is acknowledged but not
+served. This holds even when ``tck`` stops with a BIST start raised, because the TAP side drops the start only
+when ``tck`` runs again. Status crosses back as whole snapshots. Commands from
 ``hclk`` (run start, abort, table read and table write) cross one at a time, in the order they were
 written.
 
@@ -530,7 +533,8 @@ Reset alone What happens
             or new. The ``hclk`` side sees the link fall, clears busy and bist_active and sets
             STATUS.clk_reset_seen. Done and aborted are not set and the GAIN registers keep their
             values. A table read in flight ends with an ERROR response, and a table write in flight
-            lands whole or not at all. The BIST result reads neither done nor active.
+            lands whole or not at all. The BIST result reads neither done nor active. A BIST start
+            requested before the reset is not served after it, whether or not ``tck`` runs.
 ``hresetn`` The register file returns to its reset values and irq falls. A run in progress goes on to
             its end and writes correct results. Events and final gains that it sends while the
             ``hclk`` side is down are lost, and those sent after it is up again are reported normally.

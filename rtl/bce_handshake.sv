@@ -3,8 +3,10 @@
 // request, pulses destination_valid and raises acknowledge, and both sides then return to idle. The payload has
 // no reset and is loaded only while the source is idle, sees acknowledge low and sees the destination up, so a
 // reset of either side alone delivers a transfer whole or not at all. The destination's up flag returns to the
-// source, which drops a request that a destination in reset would never acknowledge. Payloads wider than a few
-// bits load through clock gates.
+// source, which drops a request that a destination in reset would never acknowledge. The destination leaves
+// reset with acknowledge high and captures nothing until it has seen request low, so a request raised before its
+// reset is acknowledged but never served twice, even when the source's clock has stopped. Payloads wider than a
+// few bits load through clock gates.
 module bce_handshake #(
   parameter int WIDTH = 1,
   parameter bit SOURCE_CLEAR = 1'b0,
@@ -130,7 +132,7 @@ module bce_handshake #(
   if (DESTINATION_CLEAR) begin : destination_async
     always_ff @(posedge destination_clk or negedge destination_rst_n) begin
       if (!destination_rst_n) begin
-        acknowledge <= 1'b0;
+        acknowledge <= 1'b1;
         destination_up <= 1'b0;
         destination_valid <= 1'b0;
       end else begin
@@ -142,7 +144,7 @@ module bce_handshake #(
   end else begin : destination_sync
     always_ff @(posedge destination_clk) begin
       if (!destination_rst_n) begin
-        acknowledge <= 1'b0;
+        acknowledge <= 1'b1;
         destination_up <= 1'b0;
         destination_valid <= 1'b0;
       end else begin

@@ -69,6 +69,7 @@ module bce_engine_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
+  bit tck_stopped = 1'b0;
   logic rst_n = 1'b1;
   logic hresetn = 1'b1;
   logic trst_n = 1'b1;
@@ -1401,6 +1402,92 @@ module bce_engine_tb;
     run_case(case_count, "small after mode changes");
   endtask
 
+  // A BIST start whose acknowledge tck never sees, because tck stops in Run-Test/Idle right after Update-DR,
+  // must not be served again after rst_n alone; once tck runs again the TAP starts BIST normally
+  task automatic bist_start_stopped_tck(input bit stuck);
+    logic [31:0] status;
+    logic [63:0] written [128];
+    logic [63:0] entry;
+    logic [RESULT_BITS-1:0] result;
+    longint done_cycle;
+    realtime limit;
+    int reset_cycles;
+    bit active_seen;
+
+    tap.reset();
+    bist_request();
+    tck_stopped = 1'b1;
+
+    // The BIST runs to its end with tck stopped
+    active_seen = 1'b0;
+    limit = $realtime + 20_000.0;
+    forever begin
+      ahb.read(STATUS, status);
+      active_seen |= status[BIST_ACTIVE];
+      if (active_seen && !status[BIST_ACTIVE])
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("BIST with tck stopped: STATUS %h, bist_active seen %b", status, active_seen));
+        break;
+      end
+      repeat (40)
+        @(posedge hclk);
+    end
+
+    // Every table entry written, then the run programmed, which writes its own entry
+    load_case("small");
+    memory_fast();
+    reload_memory();
+    for (int k = 0; k < 128; k++)
+      write_table_entry(7'(k), {$urandom, $urandom});
+    program_run(case_count);
+    clear_status();
+    for (int k = 0; k < 128; k++)
+      read_table_entry(7'(k), written[k]);
+
+    // rst_n alone with tck still stopped, and a start 5 hclk cycles after it rises
+    reset_cycles = int'($urandom_range(150, 100));
+    pulse_clk_reset(reset_cycles);
+    repeat (5)
+      @(posedge hclk);
+    start_run();
+    limit = $realtime + 30_000.0;
+    forever begin
+      ahb.read(STATUS, status);
+      if (status[BIST_ACTIVE])
+        fail($sformatf("BIST active again after rst_n of %0d cycles with tck stopped", reset_cycles));
+      if (!status[BUSY])
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("run after rst_n with tck stopped did not end, STATUS %h", status));
+        break;
+      end
+      repeat (40)
+        @(posedge hclk);
+    end
+    if (status[6:0] != 7'b1000010)
+      fail($sformatf("start 5 hclk cycles after rst_n with tck stopped: STATUS %h, expected done and clk_reset_seen",
+                     status));
+    if (!stuck)
+      check_writes(case_count, 1'b1, "run after rst_n with tck stopped");
+    for (int k = 0; k < 128; k++) begin
+      read_table_entry(7'(k), entry);
+      if (entry !== written[k])
+        fail($sformatf("table entry %0d reads %h after rst_n with tck stopped, expected %h", k, entry, written[k]));
+    end
+    ahb.read(STATUS, status);
+    if (status[BIST_ACTIVE])
+      fail("BIST active after the run that followed rst_n with tck stopped");
+    clear_status();
+
+    // With tck running again the old request completes and a new start is served
+    tck_stopped = 1'b0;
+    bist_request();
+    tap.select(IR_BIST_RESULT);
+    wait_bist(result, done_cycle);
+    check_bist_expected(result, "BIST once tck runs again");
+  endtask
+
   task automatic test_tap_bist();
     logic [255:0] captured;
     logic [255:0] pattern;
@@ -1535,6 +1622,8 @@ module bce_engine_tb;
     tap.select(IR_BIST_RESULT);
     wait_bist(result, done_cycle);
     check_bist_expected(result, "BIST through trst_n");
+
+    bist_start_stopped_tck(stuck);
 
     // The BIST wrote over the cycle table; a run with the entry written again must pass
     load_case("small");
@@ -1824,9 +1913,10 @@ module bce_engine_tb;
       end
       begin
         #(real'($urandom_range(19000, 0)) / 1000.0);
+        // tck_stopped holds tck low from its next rising edge on, as a TAP master may in Run-Test/Idle
         forever begin
           #(tck_period / 2.0);
-          tck = 1'b1;
+          tck = !tck_stopped;
           #(tck_period / 2.0);
           tck = 1'b0;
         end
