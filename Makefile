@@ -39,6 +39,7 @@ unit:
 	$(MAKE) -f tb/unit/cycle_table.mk unit-cycle-table UNIT_BUILD=$(UNIT_BUILD)
 	$(MAKE) -f tb/unit/regs.mk regs UNIT_BUILD=$(UNIT_BUILD)
 	$(MAKE) -f tb/unit/tap.mk tap UNIT_BUILD=$(UNIT_BUILD)
+	$(MAKE) -f tb/unit/handshake.mk handshake UNIT_BUILD=$(UNIT_BUILD)
 
 # Engine bench on the RTL
 bench:

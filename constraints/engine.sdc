@@ -27,15 +27,15 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # Clock crossings
 # clk, hclk and tck are asynchronous, and they meet only at four-phase handshakes through two-flop synchronisers
-# whose payload stays still until the request returns to idle. Each crossing is bounded by the faster clock's period,
-# so that the payload settles within one receiving cycle, and has no hold check.
+# whose payload stays still from the request until the destination has seen it drop. Each crossing is bounded by the
+# faster clock's period, so that the payload settles within one receiving cycle, and has no hold check.
 # The flow mode keeps the bounds but times hold across the crossings as the scan modes do, where the tester pulses
 # clk and hclk from one edge, so that the flow's hold repair covers those paths too: engine-pass-11 read -187.3 ps
 # of hold at FF in shift and capture at global route, where the flow mode read -13.0 ps.
 if {$mode in {func mbist flow}} {
-  # Register requests into clk, synchronised
+  # Commands into clk, and the status crossing's acknowledge, up flag and returned request, synchronised
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-  # Acknowledges and status back to hclk, synchronised
+  # Status back to hclk, and the command crossing's acknowledge, up flag and returned request, synchronised
   set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 }
 if {$mode in {func mbist}} {
@@ -48,11 +48,12 @@ if {$mode in {func mbist}} {
 # In the scan modes the tester pulses clk and hclk from one edge, so the paths between them, lockup latches among
 # them, are timed as synchronous. tck stays asynchronous to both.
 
-# BIST start from the TAP into clk, synchronised
+# BIST start from the TAP into clk, and the result crossing's acknowledge, up flag and returned request, synchronised
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # Asynchronous, bounded above
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# BIST results captured by the TAP, held while it reads them
+# BIST results captured by the TAP, held while it reads them, and the start crossing's acknowledge, up flag and
+# returned request
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # Asynchronous, bounded above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

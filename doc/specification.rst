@@ -498,12 +498,14 @@ Crossings
 
 ``clk`` and ``hclk`` meet only in the register crossing, and ``clk`` and ``tck`` only in the BIST start and
 result. Every crossing is a four-phase request and acknowledge with two-flop synchronisers both ways. The
-payload registers have no reset and change only while the source is idle, so a transfer arrives whole or not
-at all. A third level, the destination's up flag, returns to the source, which drops a request that a
-destination in reset would never acknowledge. The destination leaves reset with its acknowledge high and takes
-no request until it has seen the request low, so a request raised before its reset is acknowledged but not
-served. This holds even when ``tck`` stops with a BIST start raised, because the TAP side drops the start only
-when ``tck`` runs again. Status crosses back as whole snapshots. Commands from
+payload registers have no reset. The source loads one only while it is out of reset and idle and sees both the
+acknowledge and the destination's synchronised request low, which comes back to it through a third
+synchroniser. The payload therefore stays still from the moment the destination may capture it until it has,
+and a transfer arrives whole or not at all. A fourth level, the destination's up flag, returns to the source,
+which drops a request that a destination in reset would never acknowledge. The destination leaves reset with
+its acknowledge high and takes no request until it has seen the request low, so a request raised before its
+reset is acknowledged but not served. This holds even when ``tck`` stops with a BIST start raised, because the
+TAP side drops the start only when ``tck`` runs again. Status crosses back as whole snapshots. Commands from
 ``hclk`` (run start, abort, table read and table write) cross one at a time, in the order they were
 written.
 
@@ -546,23 +548,41 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 A reset must last until every register of its domain has been cleared and until the other side of every
-crossing has seen its up flag fall, because only then does that side drop its half of a handshake. A
-two-flop synchroniser sees a level that has been stable for three of its own clock periods.
+crossing has seen it. A two-flop synchroniser sees a level that has been stable for three of its own clock
+periods.
 
-For a crossing with source period ``Ts`` and destination period ``Td``, the source's reset must last
-``3 Td + 3 Ts`` and the destination's ``4 Ts + 3 Td``, with the domain's own clock running.
+For a crossing with source period ``Ts`` and destination period ``Td``, the destination's reset must last
+``Td + 3 Ts``, so that the source sees the up flag fall, drops its request and reports the reset. Its length
+does not decide whether a request is served twice, because the destination takes no request that it has not
+seen low since its reset. The source's reset must last ``2 Td + 3 Ts``. The destination's synchroniser can
+still take up the request for ``2 Td`` after it falls, and the returned request shows that ``3 Ts`` later, so a
+source that left reset sooner could load a payload that the destination is about to capture.
+
+Neither rule asks for ``tck`` to run while ``rst_n`` is low. The BIST start crossing, with ``tck`` as its
+source, only needs its start acknowledged without being served, which happens once ``tck`` runs again. The
+BIST result crossing has ``tck`` as its destination, which is more than four times slower than ``clk``. It
+captures a whole ``tck`` period after its synchroniser shows a request, and the returned request stops the
+``clk`` side from loading within three ``clk`` periods of that, which leaves the payload more than the one
+``clk`` period that the constraints give it to settle. When ``tck`` stops just after the first stage of its
+synchroniser has taken a request, the TAP side can therefore take a snapshot that the ``clk`` side loaded after
+its reset, and may take that snapshot twice, but always whole.
 
 =========== =================== ========================================================================
 Reset       Minimum             Reason
 =========== =================== ========================================================================
-``rst_n``   100 ``clk`` cycles  The BIST start crossing from ``tck`` needs 4 x 20 + 3 x 0.909 = 82.7 ns.
-                                100 cycles are 90.9 ns. The crossings with ``hclk`` need only 12.7 ns.
-``hresetn`` 6 ``hclk`` cycles   The status crossing from ``clk`` needs 4 x 0.909 + 3 x 2.5 = 11.1 ns.
-                                6 cycles are 15 ns.
-``trst_n``  4 ``tck`` cycles,   The BIST result crossing from ``clk`` needs 4 x 0.909 + 3 x 20 = 63.6 ns.
-            ``tck`` running     The TAP itself clears at once, even with ``tck`` stopped. Then the
-                                crossings need only that ``tck`` runs 4 cycles before the next
-                                BIST_START Update-DR, which any scan from Test-Logic-Reset takes.
+``rst_n``   100 ``clk`` cycles  The command crossing from ``hclk`` needs 0.909 + 3 x 2.5 = 8.4 ns and the
+                                status crossing to ``hclk`` 2 x 2.5 + 3 x 0.909 = 7.7 ns. The crossings
+                                with ``tck`` need no ``tck`` edge. When ``tck`` runs, 100 cycles (90.9 ns)
+                                also let the TAP side see the reset (0.909 + 3 x 20 = 60.9 ns) and drop a
+                                start that it raised, so that the next start is served 3 ``tck`` cycles
+                                after the reset.
+``hresetn`` 6 ``hclk`` cycles   The command crossing to ``clk`` needs 2 x 0.909 + 3 x 2.5 = 9.3 ns and the
+                                status crossing from ``clk`` 2.5 + 3 x 0.909 = 5.2 ns. 6 cycles are 15 ns.
+``trst_n``  4 ``tck`` cycles,   The BIST start crossing needs 2 x 0.909 + 3 x 20 = 61.8 ns. The BIST result
+            ``tck`` running     crossing needs 3 x 0.909 = 2.7 ns, because ``trst_n`` clears its up flag at
+                                once. The TAP itself clears at once, even with ``tck`` stopped. Then the
+                                crossings need only that ``tck`` runs 4 cycles before the next BIST_START
+                                Update-DR, which any scan from Test-Logic-Reset takes.
 =========== =================== ========================================================================
 
 The first access after a reset is specified in the interface description.

@@ -1,12 +1,13 @@
 // Four-phase request and acknowledge crossing with a held payload.
 // The source loads its payload register and raises request; the destination copies the payload when it sees
 // request, pulses destination_valid and raises acknowledge, and both sides then return to idle. The payload has
-// no reset and is loaded only while the source is idle, sees acknowledge low and sees the destination up, so a
-// reset of either side alone delivers a transfer whole or not at all. The destination's up flag returns to the
-// source, which drops a request that a destination in reset would never acknowledge. The destination leaves
-// reset with acknowledge high and captures nothing until it has seen request low, so a request raised before its
-// reset is acknowledged but never served twice, even when the source's clock has stopped. Payloads wider than a
-// few bits load through clock gates.
+// no reset. It is loaded only while the source is out of reset and idle, sees the destination up and sees both
+// acknowledge and the destination's synchronised request low, so it stays still from the moment the destination
+// may capture until it has, and a reset of either side alone delivers a transfer whole or not at all. The
+// destination's up flag returns to the source, which drops a request that a destination in reset would never
+// acknowledge. The destination leaves reset with acknowledge high and captures nothing until it has seen request
+// low, so a request raised before its reset is acknowledged but never served twice, even when the source's clock
+// has stopped. Payloads wider than a few bits load through clock gates.
 module bce_handshake #(
   parameter int WIDTH = 1,
   parameter bit SOURCE_CLEAR = 1'b0,
@@ -34,6 +35,7 @@ module bce_handshake #(
   logic [WIDTH-1:0] payload;
   logic acknowledge_seen;
   logic up_seen;
+  logic request_echo;
   logic load;
 
   logic acknowledge;
@@ -55,7 +57,15 @@ module bce_handshake #(
     .q(up_seen)
   );
 
-  assign source_ready = !request && !acknowledge_seen && up_seen;
+  // The destination's synchronised request comes back, so that a request that fell without a lasting
+  // acknowledge, through a reset of either side, holds the payload until the destination has seen it drop
+  bce_sync2 #(.WIDTH(1)) u_echo_sync (
+    .clk(source_clk),
+    .d(request_seen),
+    .q(request_echo)
+  );
+
+  assign source_ready = source_rst_n && !request && !acknowledge_seen && !request_echo && up_seen;
   assign load = source_valid && source_ready;
   assign source_link_up = up_seen;
   assign source_link_lost = link_previous && !up_seen;

@@ -154,23 +154,26 @@ reason = "lockup latches between scan segments and clock domains, open while the
 
 # Clock domain crossings
 # Each crossing between clk, hclk and tck is a four-phase handshake (rtl/bce_handshake.sv): request,
-# acknowledge and the destination's up flag each cross as a level through a two-flop synchroniser, and the
-# payload, held while the request is up, is copied in the destination by a clock gate whose enable follows
+# acknowledge, the destination's up flag and the destination's synchronised request (returned to the source,
+# u_request_sync.q) each cross as a level through a two-flop synchroniser, and the payload, held from the request
+# until the destination has seen it drop, is copied in the destination by a clock gate whose enable follows
 # from the synchronised request.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.u_crossing.u_command.request", "u_ahb_regs.u_crossing.u_command.acknowledge",
-        "u_ahb_regs.u_crossing.u_command.destination_up", "u_ahb_regs.u_crossing.u_report.request",
-        "u_ahb_regs.u_crossing.u_report.acknowledge", "u_ahb_regs.u_crossing.u_report.destination_up",
+        "u_ahb_regs.u_crossing.u_command.destination_up", "u_ahb_regs.u_crossing.u_command.u_request_sync.q",
+        "u_ahb_regs.u_crossing.u_report.request", "u_ahb_regs.u_crossing.u_report.acknowledge",
+        "u_ahb_regs.u_crossing.u_report.destination_up", "u_ahb_regs.u_crossing.u_report.u_request_sync.q",
         "u_mbist_top.u_result.request", "u_mbist_top.u_result.acknowledge", "u_mbist_top.u_result.destination_up",
-        "u_mbist_top.u_start.request", "u_mbist_top.u_start.acknowledge", "u_mbist_top.u_start.destination_up"]
+        "u_mbist_top.u_result.u_request_sync.q", "u_mbist_top.u_start.request", "u_mbist_top.u_start.acknowledge",
+        "u_mbist_top.u_start.destination_up", "u_mbist_top.u_start.u_request_sync.q"]
 reason = "handshake levels, each through a two-flop synchroniser of the receiving domain"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_regs.u_crossing.u_command.payload", "u_ahb_regs.u_crossing.u_report.payload",
         "u_mbist_top.u_result.payload"]
-reason = "held payloads, loaded only while the source is idle and copied once the synchronised request is seen"
+reason = "held payloads, loaded only while the source is idle and sees the destination's synchronised request low, and copied once that request is seen"
 
 # Resets: rst_n and hresetn are released through two-stage synchronisers in the functional modes; in the
 # scan modes the tester drives each reset pin straight to its domain
