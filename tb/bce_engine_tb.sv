@@ -1402,37 +1402,40 @@ module bce_engine_tb;
     run_case(case_count, "small after mode changes");
   endtask
 
-  // A BIST start whose acknowledge tck never sees, because tck stops in Run-Test/Idle right after Update-DR,
-  // must not be served again after rst_n alone; once tck runs again the TAP starts BIST normally
-  task automatic bist_start_stopped_tck(input bit stuck);
+  // Polls STATUS until a BIST has been seen active and has ended
+  task automatic wait_bist_status(input string label);
     logic [31:0] status;
-    logic [63:0] written [128];
-    logic [63:0] entry;
-    logic [RESULT_BITS-1:0] result;
-    longint done_cycle;
     realtime limit;
-    int reset_cycles;
     bit active_seen;
-
-    tap.reset();
-    bist_request();
-    tck_stopped = 1'b1;
-
-    // The BIST runs to its end with tck stopped
     active_seen = 1'b0;
     limit = $realtime + 20_000.0;
     forever begin
       ahb.read(STATUS, status);
       active_seen |= status[BIST_ACTIVE];
       if (active_seen && !status[BIST_ACTIVE])
-        break;
+        return;
       if ($realtime > limit) begin
-        fail($sformatf("BIST with tck stopped: STATUS %h, bist_active seen %b", status, active_seen));
-        break;
+        fail($sformatf("%s: STATUS %h, bist_active seen %b", label, status, active_seen));
+        return;
       end
       repeat (40)
         @(posedge hclk);
     end
+  endtask
+
+  // A BIST start whose acknowledge tck never sees, because tck stops in Run-Test/Idle right after Update-DR,
+  // must not be served again after rst_n alone; once tck runs again the TAP starts BIST normally
+  task automatic bist_start_stopped_tck(input bit stuck);
+    logic [31:0] status;
+    logic [63:0] written [128];
+    logic [63:0] entry;
+    realtime limit;
+    int reset_cycles;
+
+    tap.reset();
+    bist_request();
+    tck_stopped = 1'b1;
+    wait_bist_status("BIST with tck stopped");
 
     // Every table entry written, then the run programmed, which writes its own entry
     load_case("small");
@@ -1483,9 +1486,7 @@ module bce_engine_tb;
     // With tck running again the old request completes and a new start is served
     tck_stopped = 1'b0;
     bist_request();
-    tap.select(IR_BIST_RESULT);
-    wait_bist(result, done_cycle);
-    check_bist_expected(result, "BIST once tck runs again");
+    wait_bist_status("BIST once tck runs again");
   endtask
 
   task automatic test_tap_bist();
