@@ -498,16 +498,16 @@ Crossings
 
 ``clk`` and ``hclk`` meet only in the register crossing, and ``clk`` and ``tck`` only in the BIST start and
 result. Every crossing is a four-phase request and acknowledge with two-flop synchronisers both ways. The
-payload registers have no reset. The source loads one only while it is out of reset and idle and sees both the
-acknowledge and the destination's synchronised request low, which comes back to it through a third
-synchroniser. The payload therefore stays still from the moment the destination may capture it until it has,
-and a transfer arrives whole or not at all. A fourth level, the destination's up flag, returns to the source,
-which drops a request that a destination in reset would never acknowledge. The destination leaves reset with
-its acknowledge high and takes no request until it has seen the request low, so a request raised before its
-reset is acknowledged but not served. This holds even when ``tck`` stops with a BIST start raised, because the
-TAP side drops the start only when ``tck`` runs again. Status crosses back as whole snapshots. Commands from
-``hclk`` (run start, abort, table read and table write) cross one at a time, in the order they were
-written.
+payload registers have no reset. The source loads one only while it is out of reset and idle, sees the
+destination up and sees both the acknowledge and the destination's synchronised request low. That request comes
+back to the source through a third synchroniser, and the destination's up flag through a fourth. The payload
+therefore stays still from the moment the destination may capture it until it has, and a transfer arrives whole
+or not at all. The source drops a request that a destination in reset would never acknowledge when it sees the
+up flag fall. The destination leaves reset with its acknowledge high and takes no request until it has seen the
+request low, so a request raised before its reset is acknowledged but not served. This holds even when ``tck``
+stops with a BIST start raised, because the TAP side drops the start only when ``tck`` runs again. Status
+crosses back as whole snapshots. Commands from ``hclk`` (run start, abort, table read and table write) cross one
+at a time, in the order they were written.
 
 Resets
 ~~~~~~

@@ -220,14 +220,14 @@ module handshake_tb;
 
   // Both variants go on delivering after the trial
   task automatic check_live(input int kind, input int phase, input realtime delay);
-    int delivered [VARIANTS];
+    int counted [VARIANTS];
     realtime limit;
-    delivered[0] = g_variant[0].captures;
-    delivered[1] = g_variant[1].captures;
+    counted[0] = g_variant[0].captures;
+    counted[1] = g_variant[1].captures;
     limit = $realtime + 40.0 * (source_period + destination_period);
-    while ($realtime < limit && (g_variant[0].captures < delivered[0] + 2 || g_variant[1].captures < delivered[1] + 2))
+    while ($realtime < limit && (g_variant[0].captures < counted[0] + 2 || g_variant[1].captures < counted[1] + 2))
       @(posedge destination_clk);
-    if (g_variant[0].captures < delivered[0] + 2 || g_variant[1].captures < delivered[1] + 2)
+    if (g_variant[0].captures < counted[0] + 2 || g_variant[1].captures < counted[1] + 2)
       fail($sformatf("kind %0d, phase %0d, delay %0.3f ns: no transfer after the trial", kind, phase, delay));
   endtask
 
