@@ -135,9 +135,13 @@ write of CONTROL with a bit set      the previous command has crossed into ``clk
 write of TABLE_DATA_HI               the previous command has crossed into ``clk``
 read of TABLE_DATA_HI                the entry has come back from ``clk`` (about 10 ``hclk`` cycles)
 read of STATUS or CLUSTERS_DONE      after ``hresetn`` or a ``clk`` reset, the first status from ``clk``
-any transfer in the first cycles     the synchronised ``hresetn`` has risen (at most 2 cycles)
-after ``hresetn``
+first transfer after ``hresetn``     the synchronised ``hresetn`` has risen, one cycle for an address phase
+                                     in the first cycle after ``hresetn`` rises
 ==================================== =====================================================================
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high at every ``hclk`` edge and no transfer is taken. The one
+exception is the first edge of the power-on reset, before which the address phase still holds its power-up
+state. A transfer whose address phase meets the edge at which ``hresetn`` falls is dropped.
 
 Registers
 ~~~~~~~~~
@@ -371,7 +375,8 @@ Case                                             Outcome
 ``rst_n`` during other register accesses         completed normally, since the register file is in ``hclk``
 ``rst_n`` during BIST                            BIST stops, result reads neither done nor active
 ``rst_n`` while a BIST start crosses             the start is dropped, result reads neither active nor refused
-``hresetn`` during an AHB transfer               the transfer is abandoned, and a command already crossing into
+``hresetn`` during an AHB transfer               the transfer is abandoned, even one whose address phase meets
+                                                 the falling ``hresetn``, and a command already crossing into
                                                  ``clk`` arrives whole or not at all
 ``hresetn`` during a run                         the run goes on and writes correct results, busy reads 1 until it
                                                  ends, and done and the final gains are reported if the run ends

@@ -74,6 +74,8 @@ module bce_ahb_regs (
   localparam logic [17:0] GAIN_ONE = 18'h08000;
 
   // Address phase
+  logic reset_previous;
+  logic phase_hold;
   logic phase_valid;
   logic phase_late;
   logic phase_write;
@@ -151,20 +153,27 @@ module bce_ahb_regs (
   logic [63:0] report_table_rdata;
   logic report_take;
 
-  // The address phase has no reset: a transfer that starts while the synchronised hresetn is still low is held
-  // with wait states (phase_late) instead of being lost. A transfer caught by the reset itself completes at once
-  // without effect, because the master drives IDLE from then on. The hold is the if-branch so that a simulation
-  // starting with HREADY unknown (HREADYOUT fed back) loads the idle bus and settles.
+  // The address phase has no reset. A transfer sampled in the first cycle after hresetn is released, while the
+  // synchronised reset is still low, is held with one wait state (phase_late) instead of being lost. At every
+  // other edge of the reset the phase registers load the bus whatever HREADY says, and a phase sampled at the
+  // first edge of a reset is never late, so neither a power-up state nor a transfer that meets the falling reset
+  // holds HREADYOUT low or is performed after the reset. The hold is the if-branch so that a simulation starting
+  // with HREADY unknown (HREADYOUT fed back) loads the idle bus and settles.
+  always_ff @(posedge hclk)
+    reset_previous <= !hresetn;
+
+  assign phase_hold = !ahb_hready && (hresetn || (phase_valid && phase_late));
+
   always_ff @(posedge hclk) begin
-    if (!ahb_hready) begin
+    if (phase_hold) begin
       phase_valid <= phase_valid;
-      phase_late <= phase_late;
+      phase_late <= 1'b0;
       phase_write <= phase_write;
       phase_size_ok <= phase_size_ok;
       phase_word <= phase_word;
     end else begin
       phase_valid <= ahb_hsel && ahb_htrans[1];
-      phase_late <= !hresetn;
+      phase_late <= !hresetn && reset_previous;
       phase_write <= ahb_hwrite;
       phase_size_ok <= ahb_hsize == 3'b010;
       phase_word <= ahb_haddr[11:2];

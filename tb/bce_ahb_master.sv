@@ -147,8 +147,15 @@ module bce_ahb_master (
   logic [31:0] reply_data;
   bit reply_error;
 
-  // A master in reset drives IDLE at once
+  // A master in reset drives IDLE at once, or with registered_reset set from the first hclk edge of the reset, as a
+  // master whose outputs come from registers with a synchronous reset does
+  bit registered_reset = 1'b0;
+
   always @(negedge hresetn) begin
+    if (registered_reset) begin
+      @(posedge hclk);
+      #(drive_delay);
+    end
     hsel = 1'b0;
     htrans = IDLE;
     hwrite = 1'b0;

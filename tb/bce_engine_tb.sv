@@ -1784,6 +1784,67 @@ module bce_engine_tb;
         quick_run($sformatf("after reset %0d at %0d cycles into a run start", kind, offset));
       end
     end
+
+    resets_transfer_at_reset_edge();
+  endtask
+
+  // HREADYOUT is high at every hclk edge while hresetn is low. The first edge of the power-on reset is left out:
+  // the register file sees only the synchronised reset, so until that edge its address phase keeps the state it
+  // powered up in.
+  bit hclk_started = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn && hclk_started && ahb_hreadyout !== 1'b1)
+      fail($sformatf("HREADYOUT %b at an hclk edge while hresetn is low", ahb_hreadyout));
+    hclk_started = 1'b1;
+  end
+
+  // hresetn falls just before the edge that samples a write's address phase, and the master drives IDLE only from
+  // the first edge of the reset, with HREADY fed back from HREADYOUT: HREADYOUT stays high through the reset and
+  // the write is never performed
+  task automatic resets_transfer_at_reset_edge();
+    logic [11:0] addresses [3];
+    logic [31:0] values [3];
+    int lengths [3];
+    addresses = '{IRQ_ENABLE, CLUSTER_COUNT, CONTROL};
+    values = '{32'hF, 32'h0000_1234, 32'h1};
+    lengths = '{RESET_HCLK_CYCLES, 13, 20};
+    ahb.registered_reset = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      logic [31:0] value;
+      logic [31:0] status;
+      bit error;
+      int low_edges;
+      string label;
+      label = $sformatf("write of %h at the edge where hresetn falls, %0d cycles of reset", addresses[k], lengths[k]);
+      memory.clear_log();
+      low_edges = 0;
+      fork
+        ahb.transfer(1'b1, addresses[k], values[k], 3'b010, 1'b0, value, error);
+        begin
+          @(posedge ahb_hsel);
+          #(hclk_period - ahb.drive_delay - 0.3);
+          hresetn = 1'b0;
+          repeat (lengths[k]) begin
+            @(posedge hclk);
+            if (ahb_hreadyout !== 1'b1)
+              low_edges++;
+          end
+          #(hclk_period / 5);
+          hresetn = 1'b1;
+        end
+      join
+      if (!ahb.last_reset)
+        fail($sformatf("%s: the transfer was not cut by the reset", label));
+      settle();
+      ahb.read(addresses[k] == CONTROL ? STATUS : addresses[k], value);
+      if (low_edges > 0 || value != 32'h0 || memory.read_requests != 0)
+        fail($sformatf("%s: HREADYOUT low at %0d of %0d edges, then %s reads %h", label, low_edges, lengths[k],
+                       addresses[k] == CONTROL ? "STATUS" : "the register", value));
+      $display("%s: HREADYOUT low at %0d edges, register read %h afterwards", label, low_edges, value);
+      clear_status();
+    end
+    ahb.registered_reset = 1'b0;
   endtask
 
   // Clocks, reset and test selection

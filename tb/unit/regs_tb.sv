@@ -171,6 +171,16 @@ module regs_tb;
     $display("BENCH FAIL %0t %s", $realtime, message);
   endtask
 
+  // HREADYOUT is high at every hclk edge while hresetn is low, from any power-up state. The first edge of the
+  // power-on reset is left out, because until then the address phase keeps the state it powered up in.
+  bit hclk_started = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn_pin && hclk_started && ahb_hreadyout !== 1'b1)
+      fail("HREADYOUT low at an hclk edge while hresetn is low");
+    hclk_started = 1'b1;
+  end
+
   // Run control model
   int run_left = 0;
   int run_total = 0;
