@@ -187,11 +187,13 @@ STATUS:
 ===== ================ =========== ========================================================================
 Bit   Name             Access      Set by
 ===== ================ =========== ========================================================================
-0     busy             RO          a CONTROL.start write, until the run ends or the start is refused
+0     busy             RO          a CONTROL.start write, until the status that reports the run's end or the
+                                   start's refusal
 1     done             W1C         a run that completed
 2     aborted          W1C         a run stopped by CONTROL.abort or an error response
 3     axi_error        W1C         an RRESP or BRESP other than OKAY
-4     start_refused    W1C         a start during a run or BIST, or while the ``clk`` side is in reset
+4     start_refused    W1C         a start while busy reads 1, during BIST, or while the ``clk`` side is in
+                                   reset
 5     bist_active      RO          BIST running
 6     clk_reset_seen   W1C         the ``hclk`` side seeing the ``clk`` side go into reset
 ===== ================ =========== ========================================================================
@@ -349,7 +351,11 @@ table write as a BIST start is granted           order free: performed before th
                                                  clears it, or held and performed after the March
 W1C write in the cycle the same event is set     the bit reads 1
 CONTROL write with start and abort both 1        abort only
-CONTROL.start during a run                       refused, start_refused set, the run goes on
+CONTROL.start while busy reads 1                 refused by the register file, start_refused set, the run
+                                                 goes on
+CONTROL.start against the run's end              busy falls in the STATUS update that sets done and loads the
+                                                 final gains, so a start before that update is refused and one
+                                                 after it runs from the final gains
 CONTROL.start during BIST                        refused, start_refused set
 CONTROL.abort with no run active                 no effect
 run start and BIST start in the same cycle       the run starts, BIST refused bit set

@@ -448,13 +448,15 @@ Run control
 
 Run control in ``clk`` owns the engine. Its state is IDLE, RUN or BIST. A run start and a BIST start that
 arrive in the same cycle go to the run, and the BIST start is refused. A run start during BIST sets
-STATUS.start_refused, as does a run start during a run. A BIST start is granted only when no run is active
-and the AXI interface is idle, else the BIST refused bit is set.
+STATUS.start_refused. A run start while the register file shows STATUS.busy is refused there and never
+reaches run control. Busy falls only with the status snapshot that reports the run's end, so a start that
+follows a run is either refused or starts from its final gains. A BIST start is granted only when no run is
+active and the AXI interface is idle, else the BIST refused bit is set.
 
 A run ends in one of three ways.
 
 * Done. After the last write response the final ``G`` goes to the GAIN registers, STATUS.done is set and busy
-  falls.
+  falls, all in one status snapshot.
 * Abort. CONTROL.abort, or any read or write response other than OKAY, stops the run. No new AR or AW is
   issued. The lanes, the drain and the collector keep running until every write burst already issued has
   sent WLAST, and every owed R and B is taken. Then the lanes are cleared, STATUS.aborted (and

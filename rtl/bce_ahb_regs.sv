@@ -2,7 +2,8 @@
 // Every access is a 32-bit word; other sizes, writes to read-only registers and table accesses while the clk
 // side is down get the two-cycle ERROR response. A write of CONTROL or TABLE_DATA_HI launches a command into
 // clk and waits only while the previous command is still crossing; a read of TABLE_DATA_HI waits until the entry
-// comes back. STATUS, CLUSTERS_DONE and the final gains follow the status snapshots that clk sends back.
+// comes back. STATUS, CLUSTERS_DONE and the final gains follow the status snapshots that clk sends back, and a
+// start written while STATUS shows busy is refused here.
 module bce_ahb_regs (
   input  logic scan_en = 1'b0,
   input  logic hclk,
@@ -122,6 +123,7 @@ module bce_ahb_regs (
   logic write_legal;
   logic read_legal;
   logic control_act;
+  logic start_act;
   logic control_wait;
   logic table_write_wait;
   logic table_read_wait;
@@ -214,11 +216,15 @@ module bce_ahb_regs (
   end
 
   // Commands
+  // A start is decided once its wait states end. While STATUS shows busy it is refused here and never reaches
+  // clk, because busy falls only with the snapshot that carries done and the final gains into the GAIN registers,
+  // and a start launched before that would run from the gains as they stood.
+  assign start_act = control_act && !ahb_hwdata[1];
   assign command_abort = control_act && ahb_hwdata[1] && command_ready && status_current;
-  assign command_start = control_act && !ahb_hwdata[1] && command_ready && status_current;
+  assign command_start = start_act && command_ready && status_current && !busy_shown;
   assign command_table_write = write_legal && table_high_hit && command_ready;
   assign command_table_read = read_legal && table_high_hit && !table_read_launched && command_ready;
-  assign set_refused = control_act && !ahb_hwdata[1] && !clock_up;
+  assign set_refused = start_act && (!clock_up || (command_ready && status_current && busy_shown));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

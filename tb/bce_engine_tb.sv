@@ -1100,6 +1100,218 @@ module bce_engine_tb;
       fail($sformatf("rst_n after a run: STATUS %h, expected clk_reset_seen alone", status));
     ahb.read_expect(CLUSTERS_DONE, 32'h0, '1, "CLUSTERS_DONE after rst_n that follows a run");
     clear_status();
+
+    // Starts against the end of a run, and right behind another start
+    registers_start_at_run_end();
+    registers_start_behind_start();
+  endtask
+
+  // Memory timing of the start sweeps: reads answered 20 cycles after AR, writes 10 cycles after their last beat
+  task automatic memory_steady();
+    memory_default();
+    memory.read_latency_min = 20;
+    memory.read_latency_max = 20;
+    memory.write_latency_min = 10;
+    memory.write_latency_max = 10;
+  endtask
+
+  // Memory and GAIN registers after one run of a case (image 0), after a second run from its final gains
+  // (image 1) and after a second run from the gains the first one started with (image 2)
+  localparam int IMAGE_CLUSTERS = 48;
+  logic [127:0] image_records [3][IMAGE_CLUSTERS];
+  logic [127:0] image_calls [3][IMAGE_CLUSTERS / 16];
+  logic [31:0]  image_gains [3][4];
+
+  task automatic read_gains(output logic [31:0] gains [4]);
+    ahb.read(GAIN_G00, gains[0]);
+    ahb.read(GAIN_G01, gains[1]);
+    ahb.read(GAIN_G10, gains[2]);
+    ahb.read(GAIN_G11, gains[3]);
+  endtask
+
+  task automatic take_image(input int which);
+    for (int i = 0; i < case_count; i++)
+      image_records[which][i] = memory.peek(beat_of(record_base) + 36'(i));
+    for (int k = 0; k < (case_count + 15) / 16; k++)
+      image_calls[which][k] = memory.peek(beat_of(call_base) + 36'(k));
+    read_gains(image_gains[which]);
+  endtask
+
+  function automatic string image_name(int which);
+    if (which == 0)
+      return "those of the first run alone";
+    if (which == 1)
+      return "those of a second run from its final gains";
+    if (which == 2)
+      return "those of a second run from the gains the first one started with";
+    return "none of the three";
+  endfunction
+
+  // The image that memory and the GAIN registers match, or -1
+  task automatic match_image(output int which);
+    logic [31:0] gains [4];
+    read_gains(gains);
+    which = -1;
+    for (int m = 0; m < 3; m++) begin
+      bit same;
+      same = 1'b1;
+      for (int i = 0; i < case_count; i++)
+        if (memory.peek(beat_of(record_base) + 36'(i)) !== image_records[m][i])
+          same = 1'b0;
+      for (int k = 0; k < (case_count + 15) / 16; k++)
+        if (memory.peek(beat_of(call_base) + 36'(k)) !== image_calls[m][k])
+          same = 1'b0;
+      for (int g = 0; g < 4; g++)
+        if (gains[g] !== image_gains[m][g])
+          same = 1'b0;
+      if (same)
+        which = m;
+    end
+  endtask
+
+  // A STATUS read that shows busy and a CONTROL.start in the next hclk cycle, at each cycle of the run's last
+  // stretch: the start is refused, or it runs from the first run's final gains
+  task automatic registers_start_at_run_end();
+    logic [31:0] status;
+    logic [31:0] read_status;
+    logic [31:0] value;
+    bit error;
+    realtime start_ns;
+    int done_offset;
+    int refused;
+    int second_runs;
+    int busy_reads;
+
+    load_case("partial");
+    if (case_count > IMAGE_CLUSTERS)
+      fail($sformatf("start sweep: case of %0d clusters, at most %0d", case_count, IMAGE_CLUSTERS));
+    memory_steady();
+
+    // The first run alone, then a second run from its final gains and one from the gains it started with, and the
+    // hclk cycle at which STATUS first shows the first run's end
+    reload_memory();
+    program_run(case_count);
+    clear_status();
+    start_run();
+    start_ns = $realtime;
+    do
+      ahb.transfer(1'b0, STATUS, '0, 3'b010, 1'b1, status, error);
+    while (status[BUSY]);
+    done_offset = int'(($realtime - start_ns) / hclk_period + 0.5);
+    if (status[6:0] != 7'b0000010)
+      fail($sformatf("start sweep: first run ended with STATUS %h", status));
+    check_writes(case_count, 1'b1, "first run of the start sweep");
+    check_gain_registers("first run of the start sweep");
+    take_image(0);
+    clear_status();
+    start_run();
+    wait_end(30_000.0, 1'b0, status);
+    if (status[6:0] != 7'b0000010)
+      fail($sformatf("start sweep: second run ended with STATUS %h", status));
+    take_image(1);
+    for (int i = 0; i < case_count; i++)
+      memory.load(beat_of(record_base) + 36'(i), image_records[0][i]);
+    program_run(case_count);
+    clear_status();
+    start_run();
+    wait_end(30_000.0, 1'b0, status);
+    take_image(2);
+    clear_status();
+    if (image_gains[0] == image_gains[1] || image_gains[1] == image_gains[2])
+      fail("start sweep: the case leaves the gains as they were, so a run from stale gains would pass");
+    $display("start sweep: STATUS shows done %0d hclk cycles after the start", done_offset);
+
+    refused = 0;
+    second_runs = 0;
+    busy_reads = 0;
+    for (int lead = 16; lead >= -1; lead--) begin
+      int outcome;
+      string label;
+      label = $sformatf("start behind a STATUS read %0d hclk cycles before done", lead);
+      reload_memory();
+      program_run(case_count);
+      clear_status();
+      start_run();
+
+      // The read takes two cycles from its address phase
+      repeat (done_offset - lead - 2)
+        @(posedge hclk);
+      #(ahb.drive_delay);
+      ahb.transfer(1'b0, STATUS, '0, 3'b010, 1'b1, read_status, error);
+      ahb.transfer(1'b1, CONTROL, 32'h1, 3'b010, 1'b1, value, error);
+
+      // A second run, if there is one, is under way by the time the first one's end is seen
+      wait_end(30_000.0, 1'b0, status);
+      wait_clk(600);
+      wait_end(30_000.0, 1'b0, status);
+      match_image(outcome);
+      if (read_status[BUSY])
+        busy_reads++;
+      if (status[START_REFUSED]) begin
+        refused++;
+        if (status[6:0] != 7'b0010010 || outcome != 0)
+          fail($sformatf("%s: refused, STATUS %h, memory and gains are %s", label, status, image_name(outcome)));
+        $display("%s: STATUS read %h, start refused", label, read_status[6:0]);
+      end else begin
+        second_runs++;
+        if (status[6:0] != 7'b0000010 || outcome != 1)
+          fail($sformatf("%s: taken, STATUS %h, memory and gains are %s", label, status, image_name(outcome)));
+        $display("%s: STATUS read %h, start ran", label, read_status[6:0]);
+      end
+      clear_status();
+    end
+    $display("start sweep: %0d starts behind a busy read, %0d refused, %0d second runs", busy_reads, refused,
+             second_runs);
+  endtask
+
+  // A second CONTROL.start right behind the first, a CLUSTER_COUNT write right behind that and STATUS reads back
+  // to back: busy reads 1 until done, the second start is refused and the count write ignored. The first start
+  // moves one hclk cycle a trial, so that it meets the status stream from clk at every phase.
+  task automatic registers_start_behind_start();
+    logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    realtime first_ns;
+
+    load_case("partial");
+    memory_steady();
+    for (int delay = 0; delay < 12; delay++) begin
+      string label;
+      int spacing;
+      int reads;
+      int idle_reads;
+      label = $sformatf("second start behind a first delayed by %0d hclk cycles", delay);
+      reload_memory();
+      program_run(case_count);
+      clear_status();
+      repeat (delay)
+        @(posedge hclk);
+      start_run();
+      first_ns = $realtime;
+      ahb.transfer(1'b1, CONTROL, 32'h1, 3'b010, 1'b1, value, error);
+      spacing = int'(($realtime - first_ns) / hclk_period + 0.5);
+      ahb.transfer(1'b1, CLUSTER_COUNT, 32'h5, 3'b010, 1'b1, value, error);
+      if (error)
+        fail($sformatf("%s: ERROR response to the CLUSTER_COUNT write", label));
+
+      reads = 0;
+      idle_reads = 0;
+      do begin
+        ahb.transfer(1'b0, STATUS, '0, 3'b010, 1'b1, status, error);
+        reads++;
+        if (!status[BUSY] && !status[DONE])
+          idle_reads++;
+      end while (!status[DONE] && reads < 5000);
+      if (idle_reads > 0)
+        fail($sformatf("%s: %0d of %0d STATUS reads show neither busy nor done", label, idle_reads, reads));
+      if (status[6:0] != 7'b0010010)
+        fail($sformatf("%s: STATUS %h at the end, expected done and start_refused", label, status));
+      ahb.read_expect(CLUSTER_COUNT, case_count, '1, {label, ": CLUSTER_COUNT written while busy"});
+      check_writes(case_count, 1'b1, label);
+      $display("%s: its transfer ended %0d hclk cycles after the first's, %0d STATUS reads, %0d of them idle",
+               label, spacing, reads, idle_reads);
+      clear_status();
+    end
   endtask
 
   task automatic test_gains();
@@ -1816,7 +2028,11 @@ module bce_engine_tb;
       bit error;
       int low_edges;
       string label;
+      string read_name;
       label = $sformatf("write of %h at the edge where hresetn falls, %0d cycles of reset", addresses[k], lengths[k]);
+      read_name = "the register";
+      if (addresses[k] == CONTROL)
+        read_name = "STATUS";
       memory.clear_log();
       low_edges = 0;
       fork
@@ -1840,7 +2056,7 @@ module bce_engine_tb;
       ahb.read(addresses[k] == CONTROL ? STATUS : addresses[k], value);
       if (low_edges > 0 || value != 32'h0 || memory.read_requests != 0)
         fail($sformatf("%s: HREADYOUT low at %0d of %0d edges, then %s reads %h", label, low_edges, lengths[k],
-                       addresses[k] == CONTROL ? "STATUS" : "the register", value));
+                       read_name, value));
       $display("%s: HREADYOUT low at %0d edges, register read %h afterwards", label, low_edges, value);
       clear_status();
     end

@@ -637,9 +637,10 @@ module regs_tb;
     write_ok(ADDRESS_GAIN_G00 + 12'h4, 32'h3_0000);
     expect_read(ADDRESS_GAIN_G00 + 12'h4, {{14{previous_gain[17]}}, previous_gain});
 
-    // A second start while busy is refused by run control
-    issue(KIND_START, image_start_payload());
+    // A second start while busy is refused by the register file and never reaches clk
     write_ok(ADDRESS_CONTROL, 32'h1);
+    read_ok(ADDRESS_STATUS, status);
+    if (status[4:0] !== 5'b10001) fail($sformatf("STATUS %h right after a start while busy", status));
     wait_idle(500);
     read_ok(ADDRESS_STATUS, status);
     if (status[1] !== 1'b1) fail("done not set");
