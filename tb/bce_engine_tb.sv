@@ -2061,6 +2061,24 @@ module bce_engine_tb;
       clear_status();
     end
     ahb.registered_reset = 1'b0;
+
+    // hresetn again, falling as a burst that started right after the previous reset is in its second data phase:
+    // that burst's second address phase is not late, so HREADYOUT stays high through the new reset
+    pulse_hclk_reset(RESET_HCLK_CYCLES);
+    fork
+      ahb.write_burst('{IRQ_ENABLE, CLUSTER_COUNT}, '{32'h3, 32'h77});
+      begin
+        #(4 * hclk_period - hclk_period / 5 - 0.3);
+        hresetn = 1'b0;
+        repeat (RESET_HCLK_CYCLES)
+          @(posedge hclk);
+        #(hclk_period / 5);
+        hresetn = 1'b1;
+      end
+    join
+    settle();
+    ahb.read_expect(IRQ_ENABLE, 32'h0, '1, "IRQ_ENABLE after a reset that cut a burst");
+    ahb.read_expect(CLUSTER_COUNT, 32'h0, '1, "CLUSTER_COUNT after a reset that cut a burst");
   endtask
 
   // Clocks, reset and test selection
