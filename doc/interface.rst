@@ -138,9 +138,13 @@ read of TABLE_DATA_HI                the entry has come back from ``clk`` (about
 read of STATUS or CLUSTERS_DONE      after ``hresetn`` or a ``clk`` reset, the first status from ``clk``,
                                      but while the ``clk`` side is seen in reset it is answered at once,
                                      with busy 0
-any transfer in the first cycles     the synchronised ``hresetn`` has risen (at most 2 cycles)
-after ``hresetn``
+first transfer after ``hresetn``     the synchronised ``hresetn`` has risen, one cycle for an address phase
+                                     in the first cycle after ``hresetn`` rises
 ==================================== =====================================================================
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high at every ``hclk`` edge and no transfer is taken. The one
+exception is the first edge of the power-on reset, before which the address phase still holds its power-up
+state. A transfer whose address phase meets the edge at which ``hresetn`` falls is dropped.
 
 Registers
 ~~~~~~~~~
@@ -188,11 +192,13 @@ STATUS:
 ===== ================ =========== ========================================================================
 Bit   Name             Access      Set by
 ===== ================ =========== ========================================================================
-0     busy             RO          a CONTROL.start write, until the run ends or the start is refused
+0     busy             RO          a CONTROL.start write, until the status that reports the run's end or the
+                                   start's refusal
 1     done             W1C         a run that completed
 2     aborted          W1C         a run stopped by CONTROL.abort or an error response
 3     axi_error        W1C         an RRESP or BRESP other than OKAY
-4     start_refused    W1C         a start during a run or BIST, or while the ``clk`` side is in reset
+4     start_refused    W1C         a start while busy reads 1, during BIST, or while the ``clk`` side is in
+                                   reset
 5     bist_active      RO          BIST running
 6     clk_reset_seen   W1C         the ``hclk`` side, while out of reset, seeing the ``clk`` side go into reset
 ===== ================ =========== ========================================================================
@@ -352,7 +358,11 @@ table write as a BIST start is granted           order free: performed before th
                                                  clears it, or held and performed after the March
 W1C write in the cycle the same event is set     the bit reads 1
 CONTROL write with start and abort both 1        abort only
-CONTROL.start during a run                       refused, start_refused set, the run goes on
+CONTROL.start while busy reads 1                 refused by the register file, start_refused set, the run
+                                                 goes on
+CONTROL.start against the run's end              busy falls in the STATUS update that sets done and loads the
+                                                 final gains, so a start before that update is refused and one
+                                                 after it runs from the final gains
 CONTROL.start during BIST                        refused, start_refused set
 CONTROL.abort with no run active                 no effect
 run start and BIST start in the same cycle       the run starts, BIST refused bit set
@@ -380,7 +390,8 @@ Case                                             Outcome
 ``rst_n`` while a BIST start crosses             the start is dropped, result reads neither active nor refused
 ``rst_n`` after a BIST start whose acknowledge   the start is not served again, and a start once ``tck`` runs is
 ``tck`` has not seen (``tck`` stopped)           served
-``hresetn`` during an AHB transfer               the transfer is abandoned, and a command already crossing into
+``hresetn`` during an AHB transfer               the transfer is abandoned, even one whose address phase meets
+                                                 the falling ``hresetn``, and a command already crossing into
                                                  ``clk`` arrives whole or not at all
 ``hresetn`` during a run                         the run goes on and writes correct results, busy reads 1 until it
                                                  ends, and done and the final gains are reported if the run ends

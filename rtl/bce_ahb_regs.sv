@@ -2,7 +2,8 @@
 // Every access is a 32-bit word; other sizes, writes to read-only registers and table accesses while the clk
 // side is down get the two-cycle ERROR response. A write of CONTROL or TABLE_DATA_HI launches a command into
 // clk and waits only while the previous command is still crossing; a read of TABLE_DATA_HI waits until the entry
-// comes back. STATUS, CLUSTERS_DONE and the final gains follow the status snapshots that clk sends back.
+// comes back. STATUS, CLUSTERS_DONE and the final gains follow the status snapshots that clk sends back, and a
+// start written while STATUS shows busy is refused here.
 module bce_ahb_regs (
   input  logic scan_en = 1'b0,
   input  logic hclk,
@@ -74,6 +75,8 @@ module bce_ahb_regs (
   localparam logic [17:0] GAIN_ONE = 18'h08000;
 
   // Address phase
+  logic reset_previous;
+  logic phase_hold;
   logic phase_valid;
   logic phase_late;
   logic phase_write;
@@ -120,6 +123,7 @@ module bce_ahb_regs (
   logic write_legal;
   logic read_legal;
   logic control_act;
+  logic start_act;
   logic control_wait;
   logic table_write_wait;
   logic table_read_wait;
@@ -151,20 +155,27 @@ module bce_ahb_regs (
   logic [63:0] report_table_rdata;
   logic report_take;
 
-  // The address phase has no reset: a transfer that starts while the synchronised hresetn is still low is held
-  // with wait states (phase_late) instead of being lost. A transfer caught by the reset itself completes at once
-  // without effect, because the master drives IDLE from then on. The hold is the if-branch so that a simulation
-  // starting with HREADY unknown (HREADYOUT fed back) loads the idle bus and settles.
+  // The address phase has no reset. A transfer sampled in the first cycle after hresetn is released, while the
+  // synchronised reset is still low, is held with one wait state (phase_late) instead of being lost. At every
+  // other edge of the reset the phase registers load the bus whatever HREADY says, and a phase sampled at the
+  // first edge of a reset is never late, so neither a power-up state nor a transfer that meets the falling reset
+  // holds HREADYOUT low or is performed after the reset. The hold is the if-branch so that a simulation starting
+  // with HREADY unknown (HREADYOUT fed back) loads the idle bus and settles.
+  always_ff @(posedge hclk)
+    reset_previous <= !hresetn;
+
+  assign phase_hold = !ahb_hready && (hresetn || (phase_valid && phase_late));
+
   always_ff @(posedge hclk) begin
-    if (!ahb_hready) begin
+    if (phase_hold) begin
       phase_valid <= phase_valid;
-      phase_late <= phase_late;
+      phase_late <= 1'b0;
       phase_write <= phase_write;
       phase_size_ok <= phase_size_ok;
       phase_word <= phase_word;
     end else begin
       phase_valid <= ahb_hsel && ahb_htrans[1];
-      phase_late <= !hresetn;
+      phase_late <= !hresetn && reset_previous;
       phase_write <= ahb_hwrite;
       phase_size_ok <= ahb_hsize == 3'b010;
       phase_word <= ahb_haddr[11:2];
@@ -205,11 +216,15 @@ module bce_ahb_regs (
   end
 
   // Commands
+  // A start is decided once its wait states end. While STATUS shows busy it is refused here and never reaches
+  // clk, because busy falls only with the snapshot that carries done and the final gains into the GAIN registers,
+  // and a start launched before that would run from the gains as they stood.
+  assign start_act = control_act && !ahb_hwdata[1];
   assign command_abort = control_act && ahb_hwdata[1] && command_ready && status_current;
-  assign command_start = control_act && !ahb_hwdata[1] && command_ready && status_current;
+  assign command_start = start_act && command_ready && status_current && !busy_shown;
   assign command_table_write = write_legal && table_high_hit && command_ready;
   assign command_table_read = read_legal && table_high_hit && !table_read_launched && command_ready;
-  assign set_refused = control_act && !ahb_hwdata[1] && !clock_up;
+  assign set_refused = start_act && (!clock_up || (command_ready && status_current && busy_shown));
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

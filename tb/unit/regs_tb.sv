@@ -171,6 +171,16 @@ module regs_tb;
     $display("BENCH FAIL %0t %s", $realtime, message);
   endtask
 
+  // HREADYOUT is high at every hclk edge while hresetn is low, from any power-up state. The first edge of the
+  // power-on reset is left out, because until then the address phase keeps the state it powered up in.
+  bit hclk_started = 1'b0;
+
+  always @(posedge hclk) begin
+    if (!hresetn_pin && hclk_started && ahb_hreadyout !== 1'b1)
+      fail("HREADYOUT low at an hclk edge while hresetn is low");
+    hclk_started = 1'b1;
+  end
+
   // Run control model
   int run_left = 0;
   int run_total = 0;
@@ -627,9 +637,10 @@ module regs_tb;
     write_ok(ADDRESS_GAIN_G00 + 12'h4, 32'h3_0000);
     expect_read(ADDRESS_GAIN_G00 + 12'h4, {{14{previous_gain[17]}}, previous_gain});
 
-    // A second start while busy is refused by run control
-    issue(KIND_START, image_start_payload());
+    // A second start while busy is refused by the register file and never reaches clk
     write_ok(ADDRESS_CONTROL, 32'h1);
+    read_ok(ADDRESS_STATUS, status);
+    if (status[4:0] !== 5'b10001) fail($sformatf("STATUS %h right after a start while busy", status));
     wait_idle(500);
     read_ok(ADDRESS_STATUS, status);
     if (status[1] !== 1'b1) fail("done not set");
