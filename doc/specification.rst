@@ -628,8 +628,20 @@ Throughput
 At 8 multipliers a lane takes 8 cycles a cluster, four lanes take one cluster every 2 cycles, and at 1.10 GHz
 that is 550 million clusters a second. The workload run of the testbench measures it as clusters per 1,000
 cycles over whole lane batch periods in steady state, from the first cluster of the second batch to the first
-cluster of the last. A design with no bubble gives exactly 500. Counting from the first batch boundary would
-include a period in which nothing is written back, which is why the window starts one batch in.
+cluster of the last full batch, rounded down. A design with no bubble gives exactly 500. Counting from the
+first batch boundary would include a period in which nothing is written back, which is why the window starts
+one batch in. Lane entry is not seen at the ports, so the run marks each boundary by the AW of the call burst
+that holds the last 256 calls of the batch before. With 4 KiB-aligned bases, fixed latencies and no
+back-pressure it follows the entry of that batch's last slot by a fixed time.
+
+A lane admits a cluster only while its call queue has room for it and every cluster in flight. The queue has
+11 places and about 8 are taken in steady state, and calls leave a lane only while the collector takes its
+drain beats. A call burst holds the W channel for its 16 beats, and the collector's record FIFOs fill behind
+it and stop all four drain ports. The write engine therefore reads a call burst from staging at one beat a
+cycle into a four-entry output buffer, and a finished call beat goes into staging ahead of R beats. In the
+workload run the drain ports stop for at most 19 cycles and a lane has at most 10 places taken. The figure is
+500 for every fixed read latency from 8 to 390 cycles. From about 395 cycles, 16 read bursts in flight no
+longer carry the 0.63 beats a cycle that the lanes take, and batch starts wait for records.
 
 Lane area
 ~~~~~~~~~

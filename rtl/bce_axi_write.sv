@@ -1,7 +1,7 @@
 // AXI write engine: writes updated records (AWID 0) from the collector and packed calls (AWID 1) from staging.
 // A record burst is issued once its first record has reached the collector's output, and record bursts end at
 // lane batch boundaries, so the rest of an issued burst always comes from a batch that is already draining. A
-// call burst is issued only when all its beats are in staging. W beats leave in AW order through a two-entry
+// call burst is issued only when all its beats are in staging. W beats leave in AW order through a four-entry
 // output buffer, so wready loads only that buffer.
 module bce_axi_write (
   input  logic clk,
@@ -240,13 +240,14 @@ module bce_axi_write (
     end
   end
 
-  // W output buffer, shifting toward entry 0 which drives the port. Two entries pass records at one a cycle. A
-  // call beat is read from staging only with room for it, so call beats leave one in three cycles, which the
-  // one call beat in seventeen W beats easily allows.
-  localparam int OUT_DEPTH = 2;
+  // W output buffer, shifting toward entry 0 which drives the port. A call beat is read from staging only with
+  // room for it, counted without the beat that may leave now. Four entries cover the two-cycle staging read and
+  // that beat, so a call burst goes out at one beat a cycle. It holds W meanwhile, and the lanes' drain ports
+  // stop once the collector's record FIFOs fill, so a slower call burst would stall the lanes.
+  localparam int OUT_DEPTH = 4;
 
-  logic [1:0] out_count;
-  logic [1:0] out_slot;
+  logic [2:0] out_count;
+  logic [2:0] out_slot;
   logic [OUT_DEPTH-1:0][127:0] out_data;
   logic [OUT_DEPTH-1:0][15:1] out_strobe;
   logic [OUT_DEPTH-1:0] out_last;
@@ -257,20 +258,20 @@ module bce_axi_write (
   logic out_pop;
 
   assign out_pop = m_axi_wvalid && m_axi_wready;
-  assign out_slot = out_count - 2'(out_pop);
+  assign out_slot = out_count - 3'(out_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       out_count <= '0;
     else
-      out_count <= out_count + 2'(push) - 2'(out_pop);
+      out_count <= out_count + 3'(push) - 3'(out_pop);
   end
 
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
     logic load;
     logic entry_clk;
 
-    assign load = push && (out_slot == 2'(i));
+    assign load = push && (out_slot == 3'(i));
 
     bce_clock_gate u_entry_gate (
       .clk(clk),
@@ -294,7 +295,7 @@ module bce_axi_write (
     end
   end
 
-  assign m_axi_wvalid = (out_count != 2'd0) && rst_n;
+  assign m_axi_wvalid = (out_count != 3'd0) && rst_n;
   assign m_axi_wdata = out_data[0];
   // Strobe bit 0 is set in every beat, since a partial call beat still holds the first call, so it has no
   // register.
@@ -311,7 +312,7 @@ module bce_axi_write (
 
   assign call_read_valid = running && (queue_count != 3'd0) && head_kind
                         && (call_read_beat < head_length)
-                        && (3'(out_count) + 3'(call_in_flight[0]) + 3'(call_in_flight[1]) < 3'(OUT_DEPTH));
+                        && (out_count + 3'(call_in_flight[0]) + 3'(call_in_flight[1]) < 3'(OUT_DEPTH));
   assign call_read_addr = call_beats_read[6:0];
   assign call_arrives = call_in_flight[1];
 
@@ -323,7 +324,7 @@ module bce_axi_write (
   end
 
   // Records enter only while the queue head is a record burst.
-  assign record_ready = (queue_count != 3'd0) && !head_kind && (out_count < 2'(OUT_DEPTH));
+  assign record_ready = (queue_count != 3'd0) && !head_kind && (out_count < 3'(OUT_DEPTH));
   assign push = call_arrives || (record_ready && record_valid);
   assign push_data = call_arrives ? call_read_data : record_data;
   assign call_partial = (call_sent == call_total - 17'd1) && (count[3:0] != 4'd0);

@@ -1,8 +1,10 @@
 // AXI staging buffers: two record SRAMs striped by cluster parity and one for intensities and calls.
 // Each SRAM has one port, shared by fixed priority: the dealer's reads first, then call reads for the W
-// channel, then R beats, then call beats from the collector. A call burst holds the W channel, so its reads
-// go ahead of R beats, which wait in the read engine's FIFO. Addresses 0 to 127 of the third SRAM hold
-// intensities and 128 to 255 hold calls. Read data is valid two cycles after the granted request.
+// channel, then call beats from the collector, then R beats. A call burst holds the W channel, so its reads
+// go ahead of everything but the dealer. A call beat that waits stops the lanes' drain ports once the
+// collector's two call buffers are full, so it goes ahead of R beats, which wait in the read engine's FIFO
+// and lose at most one cycle in 32. Addresses 0 to 127 of the third SRAM hold intensities and 128 to 255
+// hold calls. Read data is valid two cycles after the granted request.
 module bce_staging (
   input  logic clk,
 
@@ -103,25 +105,27 @@ module bce_staging (
   assign fill_third = fill_valid && (fill_sram == 2'd2);
   assign intensity_read_grant = intensity_read;
   assign call_read_grant = call_read_valid && !intensity_read;
-  assign call_write_grant = call_write_valid && !intensity_read && !call_read_valid && !fill_third;
-  assign fill_grant = (fill_sram == 2'd2) ? (fill_valid && !intensity_read && !call_read_valid)
+  assign call_write_grant = call_write_valid && !intensity_read && !call_read_valid;
+  assign fill_grant = (fill_sram == 2'd2) ? (fill_valid && !intensity_read && !call_read_valid && !call_write_valid)
                                           : (fill_valid && !record_read);
+
+  // The write data is chosen by the call beat alone, which wins over an R beat, so that the wide multiplexer
+  // waits for no other request.
+  assign third_wdata = call_write_valid ? call_write_data : fill_data;
 
   always_comb begin
     third_ce = 1'b1;
     third_we = 1'b0;
     third_addr = {1'b1, call_write_addr};
-    third_wdata = call_write_data;
     if (intensity_read) begin
       third_addr = {1'b0, intensity_read_addr};
     end else if (call_read_valid) begin
       third_addr = {1'b1, call_read_addr};
+    end else if (call_write_valid) begin
+      third_we = 1'b1;
     end else if (fill_third) begin
       third_we = 1'b1;
       third_addr = fill_addr;
-      third_wdata = fill_data;
-    end else if (call_write_valid) begin
-      third_we = 1'b1;
     end else begin
       third_ce = 1'b0;
     end

@@ -51,7 +51,6 @@ module bce_axi_memory (
     logic [127:0] data;
     logic [15:0]  strobe;
     logic         last;
-    longint       cycle;
   } write_beat_t;
 
   typedef struct {
@@ -105,7 +104,7 @@ module bce_axi_memory (
   logic [127:0] memory [logic [35:0]];
   logic [15:0]  written [logic [35:0]];
   int           rewrites [logic [35:0]];
-  longint       write_cycle [logic [35:0]];
+  longint       address_cycle [logic [35:0]];   // cycle of the first AW at each beat address
 
   burst_t      read_queue [$];
   burst_t      write_queue [$];
@@ -190,9 +189,9 @@ module bce_axi_memory (
     return count;
   endfunction
 
-  function automatic longint first_write_cycle(logic [35:0] beat);
-    if (write_cycle.exists(beat))
-      return write_cycle[beat];
+  function automatic longint write_address_cycle(logic [35:0] beat);
+    if (address_cycle.exists(beat))
+      return address_cycle[beat];
     return -1;
   endfunction
 
@@ -215,7 +214,7 @@ module bce_axi_memory (
   function automatic void clear_log();
     written.delete();
     rewrites.delete();
-    write_cycle.delete();
+    address_cycle.delete();
     read_requests = 0;
     write_requests = 0;
     read_beats = 0;
@@ -344,7 +343,6 @@ module bce_axi_memory (
         if (!written.exists(address)) begin
           written[address] = '0;
           rewrites[address] = 0;
-          write_cycle[address] = beat.cycle;
         end
         if ((written[address] & beat.strobe) != 16'h0)
           rewrites[address] = rewrites[address] + 1;
@@ -528,6 +526,8 @@ module bce_axi_memory (
         burst.beat = awaddr[39:4];
         burst.length = awlen;
         burst.due = cycle;
+        if (!address_cycle.exists(burst.beat))
+          address_cycle[burst.beat] = cycle;
         write_queue.push_back(burst);
         writes_outstanding++;
         write_requests++;
@@ -538,7 +538,6 @@ module bce_axi_memory (
         beat.data = wdata;
         beat.strobe = wstrb;
         beat.last = wlast;
-        beat.cycle = cycle;
         data_queue.push_back(beat);
         write_beats++;
       end

@@ -818,41 +818,52 @@ module bce_engine_tb;
     longint start_cycle;
     longint end_cycle;
     int batches;
-    longint first_entry;
-    longint last_entry;
+    int full_batches;
+    longint marks [$];
     longint window;
     longint clusters;
     load_case("workload");
     batches = (case_count + LANE_BATCH_CLUSTERS - 1) / LANE_BATCH_CLUSTERS;
-    if (batches < 4)
-      fail($sformatf("workload has %0d lane batches, at least 4 needed", batches));
+    full_batches = case_count / LANE_BATCH_CLUSTERS;
+    if (full_batches < 4)
+      fail($sformatf("workload has %0d full lane batches, at least 4 needed", full_batches));
+
+    // Aligned bases, fixed latencies and no back-pressure, so that the steady state repeats every lane batch
+    record_base[11:0] = '0;
+    intensity_base[11:0] = '0;
+    call_base[11:0] = '0;
     memory_default();
-    memory.read_latency_min = 190;
-    memory.read_latency_max = 210;
-    memory.reorder = 1'b1;
+    memory.write_latency_min = 40;
+    memory.write_latency_max = 40;
     start_cycle = memory.cycle;
     run_case(case_count, "workload");
     end_cycle = memory.cycle;
 
-    // Lane entry is not seen at the ports, so the window is measured on the W channel, from the beat holding
-    // the call of the first cluster of lane batch 1 to the one holding that of the last batch. Calls leave the
-    // lanes a fixed latency after entry and both beats sit at the same place in their bursts, so in steady
-    // state the offset cancels and the quotient is the lane-entry figure.
-    first_entry = memory.first_write_cycle(beat_of(call_base) + 36'(LANE_BATCH_CLUSTERS / 16));
-    last_entry = memory.first_write_cycle(beat_of(call_base) + 36'((batches - 1) * LANE_BATCH_CLUSTERS / 16));
-    window = last_entry - first_entry;
-    clusters = longint'(batches - 2) * LANE_BATCH_CLUSTERS;
-    if (first_entry < 0 || last_entry < 0 || window <= 0) begin
-      fail("throughput window not seen on the W channel");
+    // Lane entry is not seen at the ports. The AW of the call burst that holds the last 256 calls of batch b
+    // goes out a fixed time after the batch's last slot entered the lanes, as long as batch b + 1 is full
+    // too, so these marks for batches 0 to F - 2 (F full batches) are whole lane batch periods apart. The
+    // window runs from the entry of batch 1 to that of batch F - 1, and the figure is rounded down.
+    for (int b = 0; b <= full_batches - 2; b++) begin
+      marks.push_back(memory.write_address_cycle(beat_of(call_base) + 36'((b + 1) * LANE_BATCH_CLUSTERS / 16 - 16)));
+      if (marks[b] < 0)
+        fail($sformatf("no call burst AW at the end of lane batch %0d", b));
+      else if (b > 0)
+        $display("lane batch %0d: %0d cycles", b, marks[b] - marks[b - 1]);
+    end
+    window = marks[full_batches - 2] - marks[0];
+    clusters = longint'(full_batches - 2) * LANE_BATCH_CLUSTERS;
+    if (window <= 0) begin
+      fail("throughput window not seen on the AW channel");
     end else begin
-      $display("throughput window: %0d clusters in %0d cycles (%0d to %0d)", clusters, window, first_entry,
-               last_entry);
-      $display("FIGURE clusters_per_kcycle %0d", (1000 * clusters + window / 2) / window);
+      $display("throughput window: %0d clusters in %0d cycles (%0d to %0d)", clusters, window, marks[0],
+               marks[full_batches - 2]);
+      $display("FIGURE clusters_per_kcycle %0d", 1000 * clusters / window);
       if (1000 * clusters < longint'(REQUIRED_CLUSTERS_PER_KCYCLE) * window)
         fail($sformatf("throughput %0d clusters in %0d cycles, below %0d per 1,000 cycles", clusters, window,
                        REQUIRED_CLUSTERS_PER_KCYCLE));
     end
-    $display("workload: %0d clusters in %0d cycles from program to done", case_count, end_cycle - start_cycle);
+    $display("workload: %0d clusters in %0d lane batches, %0d cycles from program to done", case_count, batches,
+             end_cycle - start_cycle);
   endtask
 
   task automatic test_registers();
