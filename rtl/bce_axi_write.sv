@@ -443,7 +443,7 @@ module bce_axi_write (
   end
 
   always_ff @(posedge clk) begin
-    if (run_go || !rst_n) begin
+    if (run_load || !rst_n) begin
       record_acked <= '0;
       call_acked <= '0;
     end else if (response_valid && (response_code == 2'b00)) begin
@@ -457,11 +457,14 @@ module bce_axi_write (
   assign call_clusters = (21'(call_acked) << 4) > 21'(count) ? 21'(count) : 21'(call_acked) << 4;
   assign finished = running && (record_acked == count) && (call_acked == call_total);
 
-  // Progress for the status snapshots, a cycle behind the responses
+  // Progress for the status snapshots, a cycle behind the responses and cleared with the counts
   always_ff @(posedge clk)
-    clusters_done <= (21'(record_acked) < call_clusters) ? record_acked : call_clusters[19:0];
+    if (run_load)
+      clusters_done <= '0;
+    else
+      clusters_done <= (21'(record_acked) < call_clusters) ? record_acked : call_clusters[19:0];
 
-  assign idle = (outstanding == 5'd0) && !address_valid && (queue_count == 3'd0) && (out_count == 2'd0)
+  assign idle = (outstanding == 5'd0) && !address_valid && (queue_count == 3'd0) && (out_count == 3'd0)
              && (call_in_flight == 2'b00);
 
 endmodule

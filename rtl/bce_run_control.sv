@@ -63,6 +63,7 @@ module bce_run_control (
     RUN,
     STOP,
     FLUSH,
+    EMPTY,
     BIST
   } state_t;
 
@@ -87,6 +88,7 @@ module bce_run_control (
       lane_abort <= 1'b0;
       filter_start <= 1'b0;
       filter_abort <= 1'b0;
+      run_load <= 1'b0;
       run_go <= 1'b0;
       run_clear <= 1'b0;
       bist_grant <= 1'b0;
@@ -103,6 +105,7 @@ module bce_run_control (
       lane_abort <= 1'b0;
       filter_start <= 1'b0;
       filter_abort <= 1'b0;
+      run_load <= 1'b0;
       run_go <= 1'b0;
       run_clear <= 1'b0;
       bist_grant <= 1'b0;
@@ -136,10 +139,14 @@ module bce_run_control (
           abort_seen <= 1'b0;
           error_seen <= 1'b0;
           final_seen <= 1'b0;
+          // The units copy the run parameters with every start taken, and run_go follows exactly five cycles
+          // later, which leaves time for the constants they derive from those copies. A run of zero clusters
+          // also loads them, so that CLUSTERS_DONE restarts from 0, and raises done a cycle later, when that 0
+          // goes into the same status snapshot.
           if (run_start) begin
+            run_load <= 1'b1;
             if (run_count == 20'd0) begin
-              event_done <= 1'b1;
-              gains_final_valid <= 1'b1;
+              state <= EMPTY;
             end else begin
               table_run_read <= 1'b1;
               state <= TABLE;
@@ -187,6 +194,11 @@ module bce_run_control (
           run_clear <= 1'b1;
           event_aborted <= 1'b1;
           event_axi_error <= error_seen;
+          state <= IDLE;
+        end
+        EMPTY: begin
+          event_done <= 1'b1;
+          gains_final_valid <= 1'b1;
           state <= IDLE;
         end
         BIST: begin
@@ -245,10 +257,6 @@ module bce_run_control (
   // The gain filter's own copy of the count, which the placer keeps beside the filter
   always_ff @(posedge count_clk)
     filter_count <= run_count;
-
-  // The units copy the run parameters in the cycle the table read starts. Their run_go follows exactly five
-  // cycles later, which leaves time for the constants they derive from those copies.
-  assign run_load = table_run_read;
 
   assign gains_final = final_gains;
   assign run_stop = abort_seen;

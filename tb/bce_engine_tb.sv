@@ -1233,6 +1233,36 @@ module bce_engine_tb;
     ahb.write(IRQ_ENABLE, 32'h0);
   endtask
 
+  // A run of no clusters after one of 15: CLUSTERS_DONE reads 0 from the status that shows done on
+  task automatic empty_run_after_run();
+    logic [31:0] status;
+    logic [31:0] done_count;
+    int polls;
+    memory_default();
+    reload_memory();
+    run_case(15, "run of 15 before an empty run");
+    ahb.write(CLUSTER_COUNT, 32'h0);
+    memory.clear_log();
+    ahb.write(CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      ahb.read(STATUS, status);
+      polls++;
+    end while ((status[BUSY] || !status[DONE]) && polls < 200);
+    ahb.read(CLUSTERS_DONE, done_count);
+    if (status[6:0] != 7'b0000010 || done_count != 0)
+      fail($sformatf("empty run after a run of 15: STATUS %h, CLUSTERS_DONE %0d; expected done alone and 0", status,
+                     done_count));
+    repeat (200)
+      @(posedge hclk);
+    ahb.read(CLUSTERS_DONE, done_count);
+    if (done_count != 0)
+      fail($sformatf("empty run after a run of 15: CLUSTERS_DONE %0d after 200 hclk cycles, expected 0", done_count));
+    if (memory.read_requests != 0 || memory.write_requests != 0)
+      fail("empty run after a run of 15: AXI requests seen");
+    clear_status();
+  endtask
+
   task automatic test_abort();
     logic [31:0] status;
     load_case("workload");
@@ -1306,6 +1336,7 @@ module bce_engine_tb;
       clear_status();
     end
 
+    empty_run_after_run();
     memory_default();
     run_case(case_count, "small after aborts");
   endtask
