@@ -1201,6 +1201,10 @@ module bce_engine_tb;
     memory.reorder = 1'b1;
     load_case("partial");
     run_case(case_count, "partial under back-pressure");
+
+    // Record bursts from an unaligned base, split at pages and at a lane batch boundary, under back-pressure
+    load_case("workload");
+    run_case(LANE_BATCH_CLUSTERS + 100, "workload prefix under back-pressure");
   endtask
 
   task automatic abort_once(input int kind, input string label);
