@@ -57,6 +57,7 @@ module bce_axi_memory (
     logic [3:0] id;
     logic [1:0] response;
     longint     due;
+    int         beats;
   } response_t;
 
   // Settings, changed by the testbench between runs
@@ -98,6 +99,7 @@ module bce_axi_memory (
   int read_beats = 0;
   int write_beats = 0;
   int responses = 0;
+  int acked_beats [2] = '{0, 0};   // beats whose B has been taken, ID 0 (records) and ID 1 (calls)
   longint error_cycle = NEVER;
   longint last_request_cycle = 0;
 
@@ -113,6 +115,7 @@ module bce_axi_memory (
 
   int     read_serial = 0;
   int     read_sending = -1;
+  int     response_beats = 0;
 
   // Regions of the run: reads only of its records (ID 0) and intensities (ID 1), writes only of its records
   // (ID 0) and calls (ID 1)
@@ -220,6 +223,7 @@ module bce_axi_memory (
     read_beats = 0;
     write_beats = 0;
     responses = 0;
+    acked_beats = '{0, 0};
     error_cycle = NEVER;
     issue_deadline = NEVER;
     read_count.delete();
@@ -358,6 +362,7 @@ module bce_axi_memory (
         response.id = burst.id;
         response.response = code;
         response.due = cycle + longint'(latency(write_latency_min, write_latency_max));
+        response.beats = int'(burst.length) + 1;
         response_queue.push_back(response);
         void'(write_queue.pop_front());
         write_beats_owed -= int'(burst.length) - write_index;
@@ -548,6 +553,8 @@ module bce_axi_memory (
       // Write responses
       if (bvalid && bready) begin
         responses++;
+        if (bid <= 4'd1)
+          acked_beats[bid] += response_beats;
         writes_outstanding--;
         if (bresp != OKAY && error_cycle == NEVER) begin
           error_cycle = cycle;
@@ -561,6 +568,7 @@ module bce_axi_memory (
         if (choice >= 0 && chance(bvalid_percent)) begin
           bvalid <= 1'b1;
           bid <= response_queue[choice].id;
+          response_beats <= response_queue[choice].beats;
           bresp <= response_queue[choice].response;
           response_queue.delete(choice);
         end else begin

@@ -814,6 +814,43 @@ module bce_engine_tb;
   endfunction
 
   // Tests
+  // Polls STATUS and CLUSTERS_DONE until the run has ended. CLUSTERS_DONE never falls during a run and never
+  // passes the clusters whose record and call beats have had their B response.
+  task automatic watch_progress(input int count, input string label, output logic [31:0] status);
+    logic [31:0] done_count;
+    int last_count;
+    int reads;
+    int records_acked;
+    int calls_acked;
+    bit wrong;
+    realtime limit;
+    limit = $realtime + 8.0 * count + 20_000.0;
+    last_count = 0;
+    reads = 0;
+    wrong = 1'b0;
+    forever begin
+      ahb.read(STATUS, status);
+      ahb.read(CLUSTERS_DONE, done_count);
+      records_acked = memory.acked_beats[0];
+      calls_acked = 16 * memory.acked_beats[1] < count ? 16 * memory.acked_beats[1] : count;
+      reads++;
+      if (!wrong && (int'(done_count) < last_count || int'(done_count) > records_acked ||
+                     int'(done_count) > calls_acked)) begin
+        fail($sformatf("%s: CLUSTERS_DONE %0d after %0d, with %0d records and %0d calls acknowledged", label,
+                       done_count, last_count, records_acked, calls_acked));
+        wrong = 1'b1;
+      end
+      last_count = int'(done_count);
+      if (!status[BUSY] && (status[DONE] || status[ABORTED]))
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: run did not end, STATUS %h", label, status));
+        break;
+      end
+    end
+    $display("%s: CLUSTERS_DONE read %0d times during the run", label, reads);
+  endtask
+
   task automatic test_workload();
     longint start_cycle;
     longint end_cycle;
@@ -822,6 +859,8 @@ module bce_engine_tb;
     longint marks [$];
     longint window;
     longint clusters;
+    logic [31:0] status;
+    logic [31:0] done_count;
     load_case("workload");
     batches = (case_count + LANE_BATCH_CLUSTERS - 1) / LANE_BATCH_CLUSTERS;
     full_batches = case_count / LANE_BATCH_CLUSTERS;
@@ -832,12 +871,31 @@ module bce_engine_tb;
     record_base[11:0] = '0;
     intensity_base[11:0] = '0;
     call_base[11:0] = '0;
+    $display("workload: records %h, intensities %h, calls %h", record_base, intensity_base, call_base);
     memory_default();
     memory.write_latency_min = 40;
     memory.write_latency_max = 40;
     start_cycle = memory.cycle;
-    run_case(case_count, "workload");
+    reload_memory();
+    program_run(case_count);
+    clear_status();
+    ahb.write(IRQ_ENABLE, 32'h1);
+    start_run();
+    watch_progress(case_count, "workload", status);
     end_cycle = memory.cycle;
+    if (status[6:0] != 7'b0000010)
+      fail($sformatf("workload: STATUS %h at the end, expected done alone", status));
+    if (irq !== 1'b1)
+      fail($sformatf("workload: irq %b with done enabled and set", irq));
+    check_writes(case_count, 1'b1, "workload");
+    ahb.read(CLUSTERS_DONE, done_count);
+    if (done_count != case_count)
+      fail($sformatf("workload: CLUSTERS_DONE %0d, expected %0d", done_count, case_count));
+    check_gain_registers("workload");
+    if (!memory.idle())
+      fail("workload: AXI transactions still open after done");
+    clear_status();
+    ahb.write(IRQ_ENABLE, 32'h0);
 
     // Lane entry is not seen at the ports. The AW of the call burst that holds the last 256 calls of batch b
     // goes out a fixed time after the batch's last slot entered the lanes, as long as batch b + 1 is full
