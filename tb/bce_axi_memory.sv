@@ -51,13 +51,13 @@ module bce_axi_memory (
     logic [127:0] data;
     logic [15:0]  strobe;
     logic         last;
-    longint       cycle;
   } write_beat_t;
 
   typedef struct {
     logic [3:0] id;
     logic [1:0] response;
     longint     due;
+    int         beats;
   } response_t;
 
   // Settings, changed by the testbench between runs
@@ -99,13 +99,14 @@ module bce_axi_memory (
   int read_beats = 0;
   int write_beats = 0;
   int responses = 0;
+  int acked_beats [2] = '{0, 0};   // beats whose B has been taken, ID 0 (records) and ID 1 (calls)
   longint error_cycle = NEVER;
   longint last_request_cycle = 0;
 
   logic [127:0] memory [logic [35:0]];
   logic [15:0]  written [logic [35:0]];
   int           rewrites [logic [35:0]];
-  longint       write_cycle [logic [35:0]];
+  longint       address_cycle [logic [35:0]];   // cycle of the first AW at each beat address
 
   burst_t      read_queue [$];
   burst_t      write_queue [$];
@@ -114,6 +115,7 @@ module bce_axi_memory (
 
   int     read_serial = 0;
   int     read_sending = -1;
+  int     response_beats = 0;
 
   // Regions of the run: reads only of its records (ID 0) and intensities (ID 1), writes only of its records
   // (ID 0) and calls (ID 1)
@@ -190,9 +192,9 @@ module bce_axi_memory (
     return count;
   endfunction
 
-  function automatic longint first_write_cycle(logic [35:0] beat);
-    if (write_cycle.exists(beat))
-      return write_cycle[beat];
+  function automatic longint write_address_cycle(logic [35:0] beat);
+    if (address_cycle.exists(beat))
+      return address_cycle[beat];
     return -1;
   endfunction
 
@@ -215,12 +217,13 @@ module bce_axi_memory (
   function automatic void clear_log();
     written.delete();
     rewrites.delete();
-    write_cycle.delete();
+    address_cycle.delete();
     read_requests = 0;
     write_requests = 0;
     read_beats = 0;
     write_beats = 0;
     responses = 0;
+    acked_beats = '{0, 0};
     error_cycle = NEVER;
     issue_deadline = NEVER;
     read_count.delete();
@@ -344,7 +347,6 @@ module bce_axi_memory (
         if (!written.exists(address)) begin
           written[address] = '0;
           rewrites[address] = 0;
-          write_cycle[address] = beat.cycle;
         end
         if ((written[address] & beat.strobe) != 16'h0)
           rewrites[address] = rewrites[address] + 1;
@@ -360,6 +362,7 @@ module bce_axi_memory (
         response.id = burst.id;
         response.response = code;
         response.due = cycle + longint'(latency(write_latency_min, write_latency_max));
+        response.beats = int'(burst.length) + 1;
         response_queue.push_back(response);
         void'(write_queue.pop_front());
         write_beats_owed -= int'(burst.length) - write_index;
@@ -528,6 +531,8 @@ module bce_axi_memory (
         burst.beat = awaddr[39:4];
         burst.length = awlen;
         burst.due = cycle;
+        if (!address_cycle.exists(burst.beat))
+          address_cycle[burst.beat] = cycle;
         write_queue.push_back(burst);
         writes_outstanding++;
         write_requests++;
@@ -538,7 +543,6 @@ module bce_axi_memory (
         beat.data = wdata;
         beat.strobe = wstrb;
         beat.last = wlast;
-        beat.cycle = cycle;
         data_queue.push_back(beat);
         write_beats++;
       end
@@ -549,6 +553,8 @@ module bce_axi_memory (
       // Write responses
       if (bvalid && bready) begin
         responses++;
+        if (bid <= 4'd1)
+          acked_beats[bid] += response_beats;
         writes_outstanding--;
         if (bresp != OKAY && error_cycle == NEVER) begin
           error_cycle = cycle;
@@ -562,6 +568,7 @@ module bce_axi_memory (
         if (choice >= 0 && chance(bvalid_percent)) begin
           bvalid <= 1'b1;
           bid <= response_queue[choice].id;
+          response_beats <= response_queue[choice].beats;
           bresp <= response_queue[choice].response;
           response_queue.delete(choice);
         end else begin

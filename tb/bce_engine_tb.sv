@@ -815,45 +815,114 @@ module bce_engine_tb;
   endfunction
 
   // Tests
+  // Polls STATUS and CLUSTERS_DONE until the run has ended. CLUSTERS_DONE never falls during a run and never
+  // passes the clusters whose record and call beats have had their B response.
+  task automatic watch_progress(input int count, input string label, output logic [31:0] status);
+    logic [31:0] done_count;
+    int last_count;
+    int reads;
+    int records_acked;
+    int calls_acked;
+    bit wrong;
+    realtime limit;
+    limit = $realtime + 8.0 * count + 20_000.0;
+    last_count = 0;
+    reads = 0;
+    wrong = 1'b0;
+    forever begin
+      ahb.read(STATUS, status);
+      ahb.read(CLUSTERS_DONE, done_count);
+      records_acked = memory.acked_beats[0];
+      calls_acked = 16 * memory.acked_beats[1] < count ? 16 * memory.acked_beats[1] : count;
+      reads++;
+      if (!wrong && (int'(done_count) < last_count || int'(done_count) > records_acked ||
+                     int'(done_count) > calls_acked)) begin
+        fail($sformatf("%s: CLUSTERS_DONE %0d after %0d, with %0d records and %0d calls acknowledged", label,
+                       done_count, last_count, records_acked, calls_acked));
+        wrong = 1'b1;
+      end
+      last_count = int'(done_count);
+      if (!status[BUSY] && (status[DONE] || status[ABORTED]))
+        break;
+      if ($realtime > limit) begin
+        fail($sformatf("%s: run did not end, STATUS %h", label, status));
+        break;
+      end
+    end
+    $display("%s: CLUSTERS_DONE read %0d times during the run", label, reads);
+  endtask
+
   task automatic test_workload();
     longint start_cycle;
     longint end_cycle;
     int batches;
-    longint first_entry;
-    longint last_entry;
+    int full_batches;
+    longint marks [$];
     longint window;
     longint clusters;
+    logic [31:0] status;
+    logic [31:0] done_count;
     load_case("workload");
     batches = (case_count + LANE_BATCH_CLUSTERS - 1) / LANE_BATCH_CLUSTERS;
-    if (batches < 4)
-      fail($sformatf("workload has %0d lane batches, at least 4 needed", batches));
-    memory_default();
-    memory.read_latency_min = 190;
-    memory.read_latency_max = 210;
-    memory.reorder = 1'b1;
-    start_cycle = memory.cycle;
-    run_case(case_count, "workload");
-    end_cycle = memory.cycle;
+    full_batches = case_count / LANE_BATCH_CLUSTERS;
+    if (full_batches < 4)
+      fail($sformatf("workload has %0d full lane batches, at least 4 needed", full_batches));
 
-    // Lane entry is not seen at the ports, so the window is measured on the W channel, from the beat holding
-    // the call of the first cluster of lane batch 1 to the one holding that of the last batch. Calls leave the
-    // lanes a fixed latency after entry and both beats sit at the same place in their bursts, so in steady
-    // state the offset cancels and the quotient is the lane-entry figure.
-    first_entry = memory.first_write_cycle(beat_of(call_base) + 36'(LANE_BATCH_CLUSTERS / 16));
-    last_entry = memory.first_write_cycle(beat_of(call_base) + 36'((batches - 1) * LANE_BATCH_CLUSTERS / 16));
-    window = last_entry - first_entry;
-    clusters = longint'(batches - 2) * LANE_BATCH_CLUSTERS;
-    if (first_entry < 0 || last_entry < 0 || window <= 0) begin
-      fail("throughput window not seen on the W channel");
+    // Aligned bases, fixed latencies and no back-pressure, so that the steady state repeats every lane batch
+    record_base[11:0] = '0;
+    intensity_base[11:0] = '0;
+    call_base[11:0] = '0;
+    $display("workload: records %h, intensities %h, calls %h", record_base, intensity_base, call_base);
+    memory_default();
+    memory.write_latency_min = 40;
+    memory.write_latency_max = 40;
+    start_cycle = memory.cycle;
+    reload_memory();
+    program_run(case_count);
+    clear_status();
+    ahb.write(IRQ_ENABLE, 32'h1);
+    start_run();
+    watch_progress(case_count, "workload", status);
+    end_cycle = memory.cycle;
+    if (status[6:0] != 7'b0000010)
+      fail($sformatf("workload: STATUS %h at the end, expected done alone", status));
+    if (irq !== 1'b1)
+      fail($sformatf("workload: irq %b with done enabled and set", irq));
+    check_writes(case_count, 1'b1, "workload");
+    ahb.read(CLUSTERS_DONE, done_count);
+    if (done_count != case_count)
+      fail($sformatf("workload: CLUSTERS_DONE %0d, expected %0d", done_count, case_count));
+    check_gain_registers("workload");
+    if (!memory.idle())
+      fail("workload: AXI transactions still open after done");
+    clear_status();
+    ahb.write(IRQ_ENABLE, 32'h0);
+
+    // Lane entry is not seen at the ports. The AW of the call burst that holds the last 256 calls of batch b
+    // goes out a fixed time after the batch's last slot entered the lanes, as long as batch b + 1 is full
+    // too, so these marks for batches 0 to F - 2 (F full batches) are whole lane batch periods apart. The
+    // window runs from the entry of batch 1 to that of batch F - 1, and the figure is rounded down.
+    for (int b = 0; b <= full_batches - 2; b++) begin
+      marks.push_back(memory.write_address_cycle(beat_of(call_base) + 36'((b + 1) * LANE_BATCH_CLUSTERS / 16 - 16)));
+      if (marks[b] < 0)
+        fail($sformatf("no call burst AW at the end of lane batch %0d", b));
+      else if (b > 0)
+        $display("lane batch %0d: %0d cycles", b, marks[b] - marks[b - 1]);
+    end
+    window = marks[full_batches - 2] - marks[0];
+    clusters = longint'(full_batches - 2) * LANE_BATCH_CLUSTERS;
+    if (window <= 0) begin
+      fail("throughput window not seen on the AW channel");
     end else begin
-      $display("throughput window: %0d clusters in %0d cycles (%0d to %0d)", clusters, window, first_entry,
-               last_entry);
-      $display("FIGURE clusters_per_kcycle %0d", (1000 * clusters + window / 2) / window);
+      $display("throughput window: %0d clusters in %0d cycles (%0d to %0d)", clusters, window, marks[0],
+               marks[full_batches - 2]);
+      $display("FIGURE clusters_per_kcycle %0d", 1000 * clusters / window);
       if (1000 * clusters < longint'(REQUIRED_CLUSTERS_PER_KCYCLE) * window)
         fail($sformatf("throughput %0d clusters in %0d cycles, below %0d per 1,000 cycles", clusters, window,
                        REQUIRED_CLUSTERS_PER_KCYCLE));
     end
-    $display("workload: %0d clusters in %0d cycles from program to done", case_count, end_cycle - start_cycle);
+    $display("workload: %0d clusters in %0d lane batches, %0d cycles from program to done", case_count, batches,
+             end_cycle - start_cycle);
   endtask
 
   task automatic test_registers();
@@ -1403,6 +1472,10 @@ module bce_engine_tb;
     memory.reorder = 1'b1;
     load_case("partial");
     run_case(case_count, "partial under back-pressure");
+
+    // Record bursts from an unaligned base, split at pages and at a lane batch boundary, under back-pressure
+    load_case("workload");
+    run_case(LANE_BATCH_CLUSTERS + 100, "workload prefix under back-pressure");
   endtask
 
   task automatic abort_once(input int kind, input string label);
@@ -1433,6 +1506,36 @@ module bce_engine_tb;
       fail($sformatf("%s: request at cycle %0d, abort at %0d", label, memory.last_request_cycle, abort_cycle));
     clear_status();
     ahb.write(IRQ_ENABLE, 32'h0);
+  endtask
+
+  // A run of no clusters after one of 15: CLUSTERS_DONE reads 0 from the status that shows done on
+  task automatic empty_run_after_run();
+    logic [31:0] status;
+    logic [31:0] done_count;
+    int polls;
+    memory_default();
+    reload_memory();
+    run_case(15, "run of 15 before an empty run");
+    ahb.write(CLUSTER_COUNT, 32'h0);
+    memory.clear_log();
+    ahb.write(CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      ahb.read(STATUS, status);
+      polls++;
+    end while ((status[BUSY] || !status[DONE]) && polls < 200);
+    ahb.read(CLUSTERS_DONE, done_count);
+    if (status[6:0] != 7'b0000010 || done_count != 0)
+      fail($sformatf("empty run after a run of 15: STATUS %h, CLUSTERS_DONE %0d; expected done alone and 0", status,
+                     done_count));
+    repeat (200)
+      @(posedge hclk);
+    ahb.read(CLUSTERS_DONE, done_count);
+    if (done_count != 0)
+      fail($sformatf("empty run after a run of 15: CLUSTERS_DONE %0d after 200 hclk cycles, expected 0", done_count));
+    if (memory.read_requests != 0 || memory.write_requests != 0)
+      fail("empty run after a run of 15: AXI requests seen");
+    clear_status();
   endtask
 
   task automatic test_abort();
@@ -1508,6 +1611,7 @@ module bce_engine_tb;
       clear_status();
     end
 
+    empty_run_after_run();
     memory_default();
     run_case(case_count, "small after aborts");
   endtask
