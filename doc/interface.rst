@@ -142,9 +142,8 @@ first transfer after ``hresetn``     the synchronised ``hresetn`` has risen, one
                                      in the first cycle after ``hresetn`` rises
 ==================================== =====================================================================
 
-While ``hresetn`` is low, ``ahb_hreadyout`` is high at every ``hclk`` edge and no transfer is taken. The one
-exception is the first edge of the power-on reset, before which the address phase still holds its power-up
-state. A transfer whose address phase meets the edge at which ``hresetn`` falls is dropped.
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and no transfer is taken, from any power-up state. A
+transfer whose address phase meets the edge at which ``hresetn`` falls is dropped.
 
 Registers
 ~~~~~~~~~

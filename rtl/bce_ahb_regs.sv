@@ -8,6 +8,7 @@ module bce_ahb_regs (
   input  logic scan_en = 1'b0,
   input  logic hclk,
   input  logic hresetn,
+  input  logic hresetn_async,
   input  logic ahb_hsel,
   input  logic ahb_hwrite,
   input  logic ahb_hready,
@@ -203,8 +204,10 @@ module bce_ahb_regs (
   assign table_read_wait = read_legal && table_high_hit && !table_read_done;
   assign status_wait = read_legal && status_hit && clock_up && !status_current;
 
-  assign ahb_hreadyout = !((phase_valid && phase_late && !hresetn) || error_first || control_wait || table_write_wait ||
-                           table_read_wait || status_wait);
+  // The late phase's wait needs the reset pin high, so that HREADYOUT is high from the moment hresetn falls, before
+  // the first edge has loaded the phase registers over their power-up state
+  assign ahb_hreadyout = !((phase_valid && phase_late && !hresetn && hresetn_async) || error_first || control_wait ||
+                           table_write_wait || table_read_wait || status_wait);
   assign ahb_hresp = error_first || error_second;
 
   always_ff @(posedge hclk) begin

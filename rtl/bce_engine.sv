@@ -116,6 +116,7 @@ module bce_engine (
     .scan_en(scan_en),
     .hclk(hclk),
     .hresetn(hclk_rst_n),
+    .hresetn_async(hresetn),
     .ahb_hsel(ahb_hsel),
     .ahb_hwrite(ahb_hwrite),
     .ahb_hready(ahb_hready),

@@ -2194,15 +2194,10 @@ module bce_engine_tb;
     resets_transfer_at_reset_edge();
   endtask
 
-  // HREADYOUT is high at every hclk edge while hresetn is low. The first edge of the power-on reset is left out:
-  // the register file sees only the synchronised reset, so until that edge its address phase keeps the state it
-  // powered up in.
-  bit hclk_started = 1'b0;
-
+  // HREADYOUT is high at every hclk edge while hresetn is low
   always @(posedge hclk) begin
-    if (!hresetn && hclk_started && ahb_hreadyout !== 1'b1)
+    if (!hresetn && ahb_hreadyout !== 1'b1)
       fail($sformatf("HREADYOUT %b at an hclk edge while hresetn is low", ahb_hreadyout));
-    hclk_started = 1'b1;
   end
 
   // hresetn falls just before the edge that samples a write's address phase, and the master drives IDLE only from

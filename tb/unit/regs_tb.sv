@@ -104,6 +104,7 @@ module regs_tb;
     .scan_en(1'b0),
     .hclk(hclk),
     .hresetn(hresetn),
+    .hresetn_async(hresetn_pin),
     .ahb_hsel(ahb_hsel),
     .ahb_hwrite(ahb_hwrite),
     .ahb_hready(ahb_hreadyout),
@@ -171,14 +172,10 @@ module regs_tb;
     $display("BENCH FAIL %0t %s", $realtime, message);
   endtask
 
-  // HREADYOUT is high at every hclk edge while hresetn is low, from any power-up state. The first edge of the
-  // power-on reset is left out, because until then the address phase keeps the state it powered up in.
-  bit hclk_started = 1'b0;
-
+  // HREADYOUT is high at every hclk edge while hresetn is low, from any power-up state
   always @(posedge hclk) begin
-    if (!hresetn_pin && hclk_started && ahb_hreadyout !== 1'b1)
+    if (!hresetn_pin && ahb_hreadyout !== 1'b1)
       fail("HREADYOUT low at an hclk edge while hresetn is low");
-    hclk_started = 1'b1;
   end
 
   // Run control model
