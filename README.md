@@ -42,9 +42,22 @@ detailed routing when this commit was made, and has not been through sign-off.
 Release 1.0 has not been made: its `make signoff` needs the hand-off, which stops at the scan chain file on
 that database, and the lane's electrical miss and the engine's misses above stand.
 
-The RTL is frozen (see the specification, RTL freeze). Since the freeze it changed twice for reasons given
-there: in commit 5e565f7 (the lane's beat phase and the write strobe's bit 0) and in commit 574b35c (ARVALID,
-AWVALID and WVALID low from the moment `rst_n` falls, which the bench now checks).
+The RTL is frozen (see the specification, RTL freeze). Since the freeze it changed for these reasons, each a
+test that failed on the RTL before the change and is now part of the benches:
+
+| Change | Failing test | Commits |
+|---|---|---|
+| the lane's beat phase and the write strobe's bit 0 | engine-pass-8 sign-off (see the specification) | 5e565f7 |
+| ARVALID, AWVALID and WVALID low from the moment `rst_n` falls | bench, resets | 574b35c |
+| a CONTROL.start written while STATUS shows busy is refused in the register file, so start, done, the final gains and busy fit one order | bench, registers: a start right after a busy STATUS read ran from stale gains (10 of 18 positions), and busy read 0 between two starts (6 of 12) | 2cacde0 |
+| HREADYOUT high and no transfer taken while `hresetn` is low, from any power-up state | bench, resets, and the register unit bench from random power-up states | dd5497c, fbbeef2 |
+| a run of zero clusters clears CLUSTERS_DONE | bench, abort: it read 15 after the zero run | 8067cba |
+| call bursts leave the staging buffer at one beat a cycle and call beats go ahead of intensity writes, so lane admission no longer slips | bench, workload: 4,100 cycles a lane batch (499 per 1,000 cycles) at a fixed 200-cycle read latency | 15f72b6 |
+| a crossing's destination leaves reset with acknowledge high and serves only a request it has seen low since, so a BIST start is not served again after `rst_n` alone with `tck` stopped | bench, tap_bist | 61993ab |
+| a crossing's source loads its payload only out of reset and once the destination has seen the request drop, so no snapshot changes under capture when `rst_n` falls | handshake unit bench (tb/unit/handshake_tb.sv) | 34c1e88 |
+
+The last six changes come after every layout run recorded in runs/ up to engine-pass-14 and lane-routed-8. None of
+them touches the lane's RTL.
 
 ## Targets and results
 
