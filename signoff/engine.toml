@@ -189,17 +189,6 @@ from = ["rst_n", "hresetn"]
 modes = ["shift", "capture"]
 reason = "in scan_mode the reset pin drives its domain directly and the tester holds it while clocks pulse"
 
-# Scan chains that end on an hclk register: the stitch orders each chain by placement, so some chains end in
-# the AHB-Lite registers beside the west pins, and their scan_out ports are strobed against clk. In shift and
-# capture the tester pulses clk and hclk from one edge and hclk's tree is delayed to clk's mean arrival
-# (flow/engine/hclk_latency.tcl); the path is timed there as synchronous, with the 2.5 ns scan output budget.
-[[crossing]]
-scheme = "other"
-from = ["u_ahb_regs.phase_size_ok", "u_ahb_regs.phase_word"]
-to = ["scan_out"]
-modes = ["shift", "capture"]
-reason = "last scan cell of a chain in the hclk domain; in shift and capture clk and hclk are pulsed from one tester edge and the path is timed as synchronous"
-
 # The TAP's reset
 [[crossing]]
 scheme = "other"
