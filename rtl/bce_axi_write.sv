@@ -240,14 +240,16 @@ module bce_axi_write (
     end
   end
 
-  // W output buffer, shifting toward entry 0 which drives the port. A call beat is read from staging only with
-  // room for it, counted without the beat that may leave now. Four entries cover the two-cycle staging read and
-  // that beat, so a call burst goes out at one beat a cycle. It holds W meanwhile, and the lanes' drain ports
-  // stop once the collector's record FIFOs fill, so a slower call burst would stall the lanes.
+  // W output buffer, a ring of four entries read at out_read. A call beat is read from staging only with room
+  // for it, counted without the beat that may leave now. Four entries cover the two-cycle staging read and that
+  // beat, so a call burst goes out at one beat a cycle. It holds W meanwhile, and the lanes' drain ports stop
+  // once the collector's record FIFOs fill, so a slower call burst would stall the lanes. The entries never
+  // shift, so that wready reaches only the two pointers' and the count's registers and no clock gate enable.
   localparam int OUT_DEPTH = 4;
 
   logic [2:0] out_count;
-  logic [2:0] out_slot;
+  logic [1:0] out_read;
+  logic [1:0] out_write;
   logic [OUT_DEPTH-1:0][127:0] out_data;
   logic [OUT_DEPTH-1:0][15:1] out_strobe;
   logic [OUT_DEPTH-1:0] out_last;
@@ -258,49 +260,45 @@ module bce_axi_write (
   logic out_pop;
 
   assign out_pop = m_axi_wvalid && m_axi_wready;
-  assign out_slot = out_count - 3'(out_pop);
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       out_count <= '0;
-    else
+      out_read <= '0;
+      out_write <= '0;
+    end else begin
       out_count <= out_count + 3'(push) - 3'(out_pop);
+      out_read <= out_read + 2'(out_pop);
+      out_write <= out_write + 2'(push);
+    end
   end
 
   for (genvar i = 0; i < OUT_DEPTH; i++) begin : g_out
     logic load;
     logic entry_clk;
 
-    assign load = push && (out_slot == 3'(i));
+    assign load = push && (out_write == 2'(i));
 
     bce_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(load || (out_pop && (i < OUT_DEPTH - 1))),
+      .enable(load),
       .test_enable(scan_en),
       .gated_clk(entry_clk)
     );
 
-    if (i < OUT_DEPTH - 1) begin : g_shift
-      always_ff @(posedge entry_clk) begin
-        out_data[i] <= load ? push_data : out_data[i + 1];
-        out_strobe[i] <= load ? push_strobe : out_strobe[i + 1];
-        out_last[i] <= load ? push_last : out_last[i + 1];
-      end
-    end else begin : g_tail
-      always_ff @(posedge entry_clk) begin
-        out_data[i] <= push_data;
-        out_strobe[i] <= push_strobe;
-        out_last[i] <= push_last;
-      end
+    always_ff @(posedge entry_clk) begin
+      out_data[i] <= push_data;
+      out_strobe[i] <= push_strobe;
+      out_last[i] <= push_last;
     end
   end
 
   assign m_axi_wvalid = (out_count != 3'd0) && rst_n;
-  assign m_axi_wdata = out_data[0];
+  assign m_axi_wdata = out_data[out_read];
   // Strobe bit 0 is set in every beat, since a partial call beat still holds the first call, so it has no
   // register.
-  assign m_axi_wstrb = {out_strobe[0], 1'b1};
-  assign m_axi_wlast = out_last[0];
+  assign m_axi_wstrb = {out_strobe[out_read], 1'b1};
+  assign m_axi_wlast = out_last[out_read];
 
   // Call beats from staging: a read is issued only when the buffer will have room for its data.
   logic [3:0] push_beat;
