@@ -251,7 +251,7 @@ $(ENGINE_BUILD)/cts.done: $(ENGINE_BUILD)/place.done $(ENGINE_BUILD)/stamps/cts.
 # pass), which costs the engine about three hours, so hold is repaired here, after the tree stage's repair in the
 # flow mode, which now times the scan modes' hold too (constraints/engine.sdc).
 $(ENGINE_BUILD)/stamps/route.hash: $(FLOW_ROOT)/flow/common/post_grt.tcl $(FLOW_ROOT)/flow/engine/post_grt.tcl \
-		$(FLOW_ROOT)/flow/engine/pre_grt.tcl flow-stamps
+		$(FLOW_ROOT)/flow/engine/hold_trim.tcl $(FLOW_ROOT)/flow/engine/pre_grt.tcl flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done $(ENGINE_BUILD)/stamps/route.hash
