@@ -1,0 +1,58 @@
+Engine passes 15 and 16: the RTL after the six port defects
+===========================================================
+
+Both passes start from synthesis in build/flow/engine with ``make engine-final NUM_CORES=12``, on
+lane-routed-9's views, with engine-pass-14's flow. The RTL is the one after the six defects found at the
+engine's ports (README, the table of RTL changes since the freeze): a start refused while STATUS shows busy,
+HREADYOUT through hresetn, CLUSTERS_DONE after a zero run, call bursts at one beat a cycle, and the two
+handshake changes. The build folder had been lost with its machine, so the lane was rebuilt first
+(runs/lane-routed-9.rst).
+
+engine-pass-15 (commit fbbeef2)
+-------------------------------
+
+Synthesis gave 57,429 cells for the top's own logic (engine-pass-13: 56,195), against a ceiling of 82,500.
+Placement took 12 minutes and the tree stage 29. The tree stage's repair ended setup at -36.4 ps and hold at
+-2.0 ps with 4,517 hold buffers (engine-pass-14: -13.2 ps with 6,038), and the far-load step gave 99 groups on
+77 clock nets 125 buffers. The long clock net behind engine-pass-14's hold miss did not appear: global route's
+hold repair ended at +10.0 ps with 835 buffers, with no overflow and 694,483 um of wire.
+
+Setup at global route read -57.7 ps at SS (TNS -10,874 ps, 737 endpoints). 416 of the endpoints lay in
+``u_axi_write`` behind ``m_axi_wready``::
+
+    410.0 1048.8 v input external delay
+     51.8 1100.5 v m_axi_wready (in)
+    ...
+      0.7 1300.1 ^ u_axi_write/g_out[0].u_entry_gate/gate/ENA (ICGx1_ASAP7_75t_R)
+    429.3 1338.3   clock network delay (propagated)
+    -68.7 1242.3   library setup time
+                  -57.7   slack (VIOLATED)
+
+The W buffer that the throughput change deepened from two entries to four shifted toward its head on every
+pop, so wready ran through the slot subtractor into every entry's clock gate enable, whose clock is about 210
+ps earlier than the port registers'. Commit c83f3df makes the buffer a ring read at a pointer, so wready
+reaches only the pointers and the count. The pass was stopped in its first minutes of detailed routing.
+
+The next group was the AXI read data inputs (-38.0 ps at SS), each with three hold buffers of about 37 ps at FF,
+where hold needed about 70 ps in all and kept 61.7 ps::
+
+    410.0 1048.8 v input external delay
+    111.2 1164.2 v hold18123/Y (HB4xp67_ASAP7_75t_R)
+    125.5 1289.7 v hold10910/Y (HB4xp67_ASAP7_75t_R)
+     35.2 1324.8 v input534/Y (BUFx2_ASAP7_75t_L)
+    107.7 1432.5 v u_axi_read/hold10911/Y (HB4xp67_ASAP7_75t_R)
+                  -38.0   slack (VIOLATED)
+
+The repairs never take a buffer out, so flow/engine/hold_trim.tcl, the first part of the step after global
+route, removes from each path that misses setup at SS its longest hold buffer where every hold path through it
+keeps 15 ps at FF. Run on this pass's global-route database (``remove_buffers`` refused hold buffers, RSZ-0097,
+so they go by database edits), it took out 74 buffers: the read data inputs went to -13.7 ps and the write
+responses from -20.2 ps to met, and the worst hold stayed at -2.5 ps.
+
+The other groups at global route were internal: ``u_gain_filter`` (-19.1 ps, 32 endpoints), the staging SRAMs'
+write data from ``u_axi_read`` (-19.1 ps, as in engine-pass-13), ``u_run_control`` into ``u_axi_write``
+(-17.5 ps) and ``u_dealer`` (-15.6 ps).
+
+Crossings on the tree stage's database (nets renamed as the route stage does, in a scratch copy) passed 13 of 14
+entries. The one that failed named the scan chains that end on ``hclk`` registers, and no chain ends there in
+this placement, so commit 00b21e2 removes it.
