@@ -15,20 +15,39 @@ tree gave::
     all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
     control pass 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
+After the reset changes in the register file and the handshake and the faster call bursts (commit fbbeef2),
+``signoff run signoff/engine.toml -j 2 --only lock,design,bench,mutants,coverage`` gave::
+
+    PASS  bench        16 of 16 items passed, 128 s
+    PASS  coverage     3 of 3 items passed, 136 s
+    all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Its seven survivors are the lane drain, mbist result, gain update, cycle table and collector mutants below,
+the lane banks mutant, which the workload run no longer kills, and a new one in the register file's late
+address phase. Neither of the last two changes a behaviour that the interface specifies, so no bench check
+was added for them. The lane drain, gain update, cycle table and collector are unchanged since the earlier
+runs.
+
 Each survivor seen in these runs, and what was done about it:
 
 ======================================================= ==============================================================
 Mutant                                                  Outcome
 ======================================================= ==============================================================
 staging_march.issuing stuck at 0                        killed by the stuck bit in the odd record staging SRAM
-lane banks, writeback macro equals drain macro          killed by the workload run (it hangs)
+lane banks, writeback macro equals drain macro          killed by the earlier workload run (it hung); survives the
+                                                        present one, since it only delays lane 2's drain reads,
+                                                        which shows in W timing and the time of done alone (see
+                                                        below)
 u_axi_read.intensity_written[13] inverted               killed by the late-intensity run
 lane drain, idle term of call_available                 equivalent: ``idle`` is read only where ``calls_reserved``
                                                         is also zero, and the call queue never holds more than
                                                         ``calls_reserved``
-mbist result up-synchronizer stuck at 1                 equivalent at the specified clocks: after ``trst_n`` the
-                                                        first snapshot reaches ``tck`` at the 7th edge instead of
-                                                        the 4th, and the first BIST_RESULT capture is at the 13th
+mbist result up-synchronizer stuck at 1                 equivalent after the power-on reset: the ``tck`` side now
+                                                        leaves reset with acknowledge high, so the ``clk`` side
+                                                        never sees the link down without acknowledge, which
+                                                        already holds the payload and drops the request; the
+                                                        earlier delay to the 7th ``tck`` edge is gone (see below)
 gain update, ``rst_n`` term of busy stuck               equivalent for resets of 28 cycles or more (the minimum is
                                                         100): a pass in flight finishes or stops inside the reset
 cycle table, request_seen stuck at 0                    not killed: the tap_bist run now times a table read held
@@ -41,12 +60,18 @@ table read command                                      ID read must answer for 
 collector, bit 10 of call_slot in beat_after_next       not killed: a 4,361-cluster run with write back-pressure
                                                         and a stopped write channel passed on both copies with the
                                                         same cycle counts; 44 more runs of 4,101 to 8,189 clusters
-                                                        found no cycle in which the bit changes ``drain_ready``
-                                                        (see below)
+                                                        found no cycle in which the bit changes ``drain_ready``;
+                                                        on the present RTL lane 0's room was the same on both in
+                                                        every cycle of the workload run (see below)
+register file, ``!hresetn`` term of phase_late stuck    equivalent for any AHB-Lite connection after a power-on
+at 1                                                    reset: the extra late flag is read only while the
+                                                        synchronised reset is low, when HREADY is high; proved
+                                                        on the address-phase logic (see below)
 ======================================================= ==============================================================
 
-The equivalence arguments were worked through by reading the RTL against the specification; they were not
-proved by a formal tool. The collector mutant is kept as an open weakness of the bench.
+The equivalence arguments were worked through by reading the RTL against the specification. Only the register
+file's was proved by a formal tool. The collector and lane banks mutants are kept as open weaknesses of the
+bench.
 
 Cycle table request edge
 ------------------------
@@ -110,6 +135,11 @@ those cycles a run, with its window open. Eight of the runs, among them those wi
 were repeated on a copy of the RTL with the mutation made by hand. All passed, and the five compared with the
 design ended in the same microsecond. No case visible at the ports was found, so the mutant stays listed.
 
+The write engine now reads a call burst at one beat a cycle, so W timing has changed under the collector. A
+monitor in a scratch build on the present RTL computed lane 0's room with the bit cleared beside the design's.
+It was the same in every cycle of the workload run (8,192 cycles with bit 10 of lane 0's call slot set) and of
+a repeat from the case's unaligned bases with read latencies of 100 to 300 cycles and WREADY at 60%.
+
 Table read command
 ------------------
 
@@ -122,3 +152,82 @@ which must return its own value. On the same copy the run fails::
     BENCH FAIL: table entry 80 reads 45d2fb66edf2cbfb after an ID read, expected 23948a052766e59e
 
 The same run on the RTL passes.
+
+Drain read behind a write-back
+------------------------------
+
+The lane banks mutant stops lane 2's drain read in every cycle with a write-back, whatever SRAM the write-back
+goes to. In the design the two never meet in one SRAM, because a batch is drained only after its last
+write-back and the next batch is written back into the other bank. A monitor bound to the banks in a scratch
+build of the bench counted the cycles with a drain request beside a write-back over all eleven runs: 1,512 in
+the workload run, up to 40 in the others, none in the same SRAM. A write-back comes at most once every 8
+cycles, so the mutant delays a drain read by at most one cycle.
+
+The earlier workload run, from the case's unaligned bases with read latencies of 190 to 210 cycles, hung with
+this mutant. We built a copy of the RTL with the mutation in lane 2 alone with the sign-off Verilator command
+line and set the workload run's fixed latencies by plusargs in a scratch copy of the bench:
+
+============ ============== ========== ========== ============== ==============
+Read latency Write response Figure,    Figure,    Cycles to      Cycles to
+             latency        design     mutant     done, design   done, mutant
+============ ============== ========== ========== ============== ==============
+200          40             500        500        23,243         23,276
+8            40             500        500        23,078         23,078
+24           40             500        500        23,078         23,094
+100          40             500        500        23,160         23,160
+300          40             500        500        23,358         23,358
+390          40             500        500        23,738         23,738
+200          0              500        500        23,226         23,226
+200          200            500        500        23,424         23,424
+200          400            487        500        24,266         23,969
+============ ============== ========== ========== ============== ==============
+
+In the workload run lane 2's drain requests waited 305 cycles in all against 2,058 grants, and every lane
+batch still entered in 4,096 cycles. At the ports the mutant changes only when W beats leave and when done is
+set. The interface leaves the order and timing of bursts to the engine and gives no bound on the time from
+the last cluster to done, so no check of specified behaviour tells the two apart, and the mutant stays listed.
+
+The last row lies outside the conditions of the throughput figure. With write responses 400 cycles after the
+last beat the design takes 4,199 cycles a lane batch (figure 487) and the mutant 4,096. This was not
+followed up.
+
+Late address phase
+------------------
+
+The register file mutant sets phase_late for the address phase sampled at the first ``hclk`` edge after the
+synchronised hresetn has risen, as well as for one sampled while it is still low. phase_late is read only by
+the hold of the address-phase registers and by the late wait of HREADYOUT, and both use it only while the
+synchronised reset is low. So the extra flag matters only if hresetn falls again during the data phase of that
+first transfer. The late wait then needs the hresetn pin high, which it is not. The hold needs HREADY low at
+the first edge of the new reset, but in the engine's own data phase HREADY is its HREADYOUT, which is high
+while hresetn is low. Both copies then load the bus and clear the flag.
+
+We proved this with SymbiYosys (k-induction, yices) on a copy of the address-phase logic of bce_ahb_regs,
+written out as designed and as mutated side by side behind the design's own reset synchroniser. The proof
+assumes hresetn low at power-up and HREADY equal to HREADYOUT in the engine's own data phase. HREADY is free in
+every other cycle, the other wait terms are free while the synchronised reset is high, and the reset length and
+the power-up state of the phase registers (the same in both copies) are free, down to a reset of one edge.
+Without either assumption a difference is found:
+
+* With HREADY free throughout, a bounded check finds one in five cycles. HREADY is held low at the first edge
+  of a reset that falls in the first transfer after the previous reset, and the mutant keeps the old address
+  phase, which HRDATA decodes, for one cycle inside the reset.
+* Without the power-on reset, a power-up state of the synchroniser with its second stage 1 and its first 0
+  lets the synchronised reset fall with the pin high, and the mutant holds HREADYOUT low for a cycle.
+
+AHB-Lite does not allow the first, and the documents give the register file's behaviour only from its first
+reset, so the mutant is equivalent at the ports under the specified conditions and stays listed. The proof
+files were kept out of the repository.
+
+BIST result link
+----------------
+
+With the BIST result crossing's up synchroniser stuck at 1, the ``clk`` side loads a snapshot whenever it is
+out of reset and sees request, acknowledge and the echoed request low. The ``tck`` side holds acknowledge high
+while ``trst_n`` is low and raises its up flag at the first edge after it, no later than acknowledge can fall.
+Both flags cross through synchronisers that sample them at the same ``clk`` edges, so once these have sampled
+the power-on reset, up_seen is never low while acknowledge_seen is low. The load and the dropped request
+therefore follow the same edges on both copies. A bounded check of bce_handshake with a 2-bit payload (two free
+clocks, registers without reset from zeros, power-on reset of both sides, 59 steps) found no difference in the
+destination's outputs. Induction did not close, so this rests on the argument. The source_ready,
+source_link_up and source_link_lost outputs that the mutant also changes are not connected in bce_mbist_top.
