@@ -34,6 +34,7 @@ lane-routed-8 ECO (guides kept)   12a6a7f   GDS             -101.3 *  -10,389 * 
 lane-routed-8 ECO (slew only)     a214c56   GDS             pass      0          pass       n/a       0       sign-off slack passes; 7 pins over slew
 lane-routed-8 ECO 2 (slew only)   861b549   GDS, sign-off   +5.7      0          +4.9       n/a       0       2 pins over slew; FAIL: lvs, drc, routing
 lane-routed-9 (sign-off)          b3fdb1a   GDS, sign-off   +7.9      0          +0.2       0         0       lane-routed-8 rebuilt; OPEN: slew (23 pins)
+lane-routed-9 ECO (slew only)     b3fdb1a   GDS, sign-off   +8.6      0          +2.6       n/a       0       lvs, drc clean; 7 pins over slew, not used
 engine-pass-2                     7e4fa92   detailed route  +19.9 *   0 *        +10.0 **   0         60 ***  60,999 top cells placed, 88% of die
 engine-pass-3                     e1e5e1d   detailed route  -378.5 *  -1,636 *   +10.0 **   0         64 ***  55,364 top cells, old lane pins
 engine-pass-4                     e1e5e1d   global route    -100.5 *  -4,896 *   -80.8 *    0         n/a     55,364 top cells, 8,231 hold buffers

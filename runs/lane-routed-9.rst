@@ -29,3 +29,22 @@ slew over 320 ps                       4 pins SS, 19 FF      4 pins SS, 19 FF
 
 Every other check passed, drc, lvs, gatesim (20 of 20), mutants, ir and clocks among them, with power 56.3 mW
 at the workload. The engine is built on this lane's views.
+
+ECO round with the mended script
+--------------------------------
+
+flow/common/eco.tcl now reads the input's parasitics and writes its database before extracting, where its
+rounds on lane-routed-8 had extracted first and lost the router's patches (lvs, routing and the deck failed).
+``make lane-eco`` (slew and load repair on extracted parasitics, every net routed again, 14 threads, 37 minutes)
+ran on lane-routed-9, and ``signoff run`` with its database and GDS in a scratch configuration
+(``--only structure,lvs,routing,drc,slack,electrical,clocks,equiv,placement``) gave::
+
+    PASS  lvs, routing, drc, structure, equiv, placement, clocks
+    PASS  slack        72 of 72 items passed      (setup +8.6 ps, hold +2.6 ps)
+    FAIL  electrical   9 of 25 items passed
+        slew/func/SS: 7 pins over; worst u_banks/place4597/A 0.4583 ns (at most 0.32)
+        capacitance/func/FF: 1 pins over; worst u_banks/wire8453/Y 23.44 fF (at most 23.04)
+
+So the script's layout is now clean, and the round clears the 19 scan enable pins at FF, but routing every net
+again leaves other bank nets over the slew limit, worse than before (458.3 ps against 345.2 ps). The base
+database stays final, and electrical stays open. The second round (``make lane-eco2``) was not run.
