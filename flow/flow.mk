@@ -255,7 +255,9 @@ $(ENGINE_BUILD)/stamps/route.hash: $(FLOW_ROOT)/flow/common/post_grt.tcl $(FLOW_
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done $(ENGINE_BUILD)/stamps/route.hash
-	$(call flow_orfs,engine) PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/engine/pre_grt.tcl do-route
+	$(call flow_orfs,engine) PRE_GLOBAL_ROUTE_TCL=$(FLOW_ROOT)/flow/engine/pre_grt.tcl do-5_1_grt
+	$(call flow_orfs,engine) run RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/hold_trim.tcl RUN_LOG_NAME_STEM=5_1_hold_trim
+	$(call flow_orfs,engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call unique_names,engine)
 	touch $@
 

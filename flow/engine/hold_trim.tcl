@@ -1,9 +1,14 @@
-# Hold buffers that setup can no longer afford, after the repairs at global route
+# Hold buffers that setup can no longer afford, a step of its own on global route's database (5_1_grt.odb)
 # The tree stage repairs hold on placement estimates, and global route's repair adds more, but neither takes a
 # buffer out. On engine-pass-15's global route the AXI read data inputs each had three hold buffers (about 130 ps
 # at FF) where the capture clock needed about 70, so setup missed by 38 ps at SS while hold kept 62 ps at FF.
 # Each path that misses setup at SS gives up at most one hold buffer: the one with the longest delay at FF that
-# still leaves every hold path through it trim_margin over its margin.
+# still leaves every hold path through it trim_margin over its margin. Inside global route's own session, the
+# edits stopped the next estimate with EST-0104 (inconsistent parasitics state), hence the session of its own.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_1_grt.odb 5_1_grt.sdc
+source $::env(LAYER_PARASITICS_FILE)
+
 set trim_margin 5.0
 set trim_hold_margin 10.0
 set trim_names {}
@@ -87,7 +92,8 @@ foreach name $trim_names {
   incr trimmed
 }
 puts "hold trim: $trimmed of [llength $trim_names] chosen hold buffers removed"
+
 detailed_placement
 global_connect
 global_route -end_incremental
-estimate_parasitics -global_routing
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
