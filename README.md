@@ -10,37 +10,26 @@ times under the top.
 
 ![The routed engine (engine-pass-13): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
 
-The design is not signed off. The lane of run lane-routed-8 (flow of
-commit 8709b03 on the frozen RTL, each SRAM clock pin on a leaf of its own) routed with no marker, and its full
-`signoff run` passed 26 checks, clocks among them (33.7 ps of clock slew at TT, where lane-routed-7 had 68.0 ps),
-with setup +7.9 ps and hold +0.2 ps in every mode; it failed electrical on 23 pins over the slew limit after
-routing (up to 345.2 ps against 320 ps). Four ECO rounds on it repaired those pins and routed every net again
-(runs/lane-routed-8.rst): the two that also repaired hold lost about 100 ps of setup through their own hold
-repair; the two slew-only rounds kept every mode's slack and left 7, then 2 pins over the limit, but the layout
-of the rounds fails lvs, routing and the deck, since their script dropped the router's patches by extracting
-parasitics before writing the database (now fixed, not yet run again).
-The lane's final database therefore stays the base flow's, and electrical stays open.
+The design is not signed off. The lane of run lane-routed-9 (lane-routed-8 built again from a clean build folder
+with the same figures, on the lane RTL of the freeze) routed with no marker, and its full `signoff run` passed
+28 checks, with setup +7.9 ps and hold +0.2 ps in every mode; it is open on electrical, 23 pins over the slew
+limit after routing (up to 345.2 ps against 320 ps). A slew-only ECO round (`make lane-eco`) now gives a clean
+layout (lvs, routing, the deck and slack pass), but it routes every net again and leaves 7 other bank pins over
+the limit (458.3 ps), so the lane's final database stays the base flow's (runs/lane-routed-9.rst).
 
-The engine of run engine-pass-13 (synthesis of the frozen RTL on the 508.14 x 254.07 um outline, built on
-lane-routed-8's views by the flow of commit f85750e) routed with no violation, and its full `signoff run` (the
-database as routed, before the clock pin stage below) passed 13 checks, among them lvs, routing, grid, parasitics
-and corners. Its timing is close: setup -21.5 ps at SS in func, all at the staging SRAMs' write data, and hold
--9.1 ps at FF on one endpoint; engine-pass-8 read -158.2 ps and -213 ps. It still fails electrical (57 pins over
-the slew limit), clock slew (196 ps at TT on 55 pins) and, because the tree stage left one clock gate without a
-clock, every check that needs those eight registers clocked (structure, crossings, constrained, equiv, the
-gate-level tests, and power and ir behind them). flow/engine/clock_pin_fix.tcl now reconnects such a gate on
-the routed database; it has not been through sign-off. The project's own targets pass on it: scan wire share
-5.43% (engine-pass-8: 8.46%), chains within 0.08%, channels 9.86 um, SLVT 17.48%.
+The RTL changed after engine-pass-14 for six defects found at the engine's ports (table below), so every engine
+figure from a sign-off (engine-pass-13 and earlier) is of the RTL before them. engine-pass-15 took the new RTL
+to global route and read -57.7 ps behind `m_axi_wready`, in the W buffer that the throughput change had
+deepened; the buffer became a ring (commit c83f3df). engine-pass-16, on this RTL and this commit's flow,
+reached global route with setup -3.4 ps on one endpoint (a scan input, timed at 909 ps in the flow mode) and
+hold met, with no overflow (runs/engine-pass-15.rst). It was in detailed routing when this commit was made,
+and has not been through sign-off. The last full engine sign-off (engine-pass-13) missed setup by 21.5 ps and
+hold by 9.1 ps, and failed electrical, clock slew, the deck's M7 width rule and the checks behind one unclocked
+clock gate; engine-pass-14's flow, which engine-pass-16 uses, answers each of those and has not been signed
+off either.
 
-engine-pass-14 (this commit's flow) rebuilds the engine with the grid's M7 straps within the deck's width rule,
-far clock loads on buffers of their own, long wires and wide nets buffered before global route, and a setup margin
-of 20 ps (runs/engine-pass-14.rst). Its tree stage ended hold repair at -13.2 ps where engine-pass-13's ended at
--74.1 ps, but global route's hold repair stopped at -85.3 ps (TNS -1,433 ps), where the worst path's capture clock
-comes through a tree net that global routing took about twice as far as the tree stage estimated. It was in
-detailed routing when this commit was made, and has not been through sign-off.
-
-Release 1.0 has not been made: its `make signoff` needs the hand-off, which stops at the scan chain file on
-that database, and the lane's electrical miss and the engine's misses above stand.
+Release 1.0 has not been made: its `make signoff` needs a routed engine of the present RTL, and the lane's
+electrical miss stands.
 
 The RTL is frozen (see the specification, RTL freeze). Since the freeze it changed for these reasons, each a
 test that failed on the RTL before the change and is now part of the benches:
@@ -61,22 +50,23 @@ them touches the lane's RTL.
 
 ## Targets and results
 
-Figures name the run that made them; the runs are recorded in runs/ with their commits.
+Figures name the run that made them; the runs are recorded in runs/ with their commits. The engine's layout
+figures from a sign-off are engine-pass-13's, on the RTL before the six port defects.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 500 clusters per 1,000 cycles | 500 | engine bench, test=workload (commit 400db4e) |
-| Bench on the RTL | all runs pass | 16 of 16 items pass | `signoff ... --only bench` (commit 4175866) |
-| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches; lane 100%, 99.8% | engine-pass-13 and lane-routed-8 sign-off |
-| Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 95%; lane 93.3%, 75% | engine-pass-13 and lane-routed-8 sign-off |
+| Throughput | at least 500 clusters per 1,000 cycles | 500 (4,096 cycles a lane batch at a fixed 200-cycle read latency, rounded down) | engine bench, test=workload (commit c83f3df) |
+| Bench on the RTL | all runs pass | 16 of 16 items pass | `signoff ... --only bench,coverage,mutants` (commit c83f3df) |
+| Coverage | 90% of lines and branches | engine 99.7% lines, 99.0% branches; lane 100%, 99.8% | engine at commit c83f3df, lane-routed-9 sign-off |
+| Mutants | 85% of 30, 70% of 20 in control | engine 86.7%, 85% (survivors in runs/mutant-survivors.rst); lane 96.7%, 75% | engine at commit c83f3df, lane-routed-9 sign-off |
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
-| Top's own cells | 55,000 planned, ceiling 82,500 | 56,195 in the top's synthesis (pass) | engine-pass-13 sign-off |
-| Lane utilization | 56 to 58% | 57.18% on the routed lane | lane-routed-8 sign-off |
+| Top's own cells | 55,000 planned, ceiling 82,500 | 56,015 in the top's synthesis | engine-pass-16 |
+| Lane utilization | 56 to 58% | 57.18% on the routed lane | lane-routed-9 sign-off |
 | Outline | 2:1, channels at most 10 um, at most 130,000 um2 | 508.14 x 254.07 um (129,103 um2); 9.86 um channels on the routed engine (pass) | engine-pass-13 sign-off and signoff/final_targets.sh |
-| Setup, lane, 909 ps | met in every mode, SS to FF | +7.9 ps at SS (func and mbist), +124.4 ps in shift and capture | lane-routed-8 sign-off |
-| Hold, lane | met in every mode | +0.2 ps at FF in every mode | lane-routed-8 sign-off |
-| Clock slew, lane | at most 60 ps at TT | 33.7 ps (pass); port skew 41.7 ps at SS against 45.45 ps | lane-routed-8 sign-off |
-| Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss); the second slew-only ECO round leaves 2 pins at SS (396.8 ps), but its layout fails lvs, routing and the deck | lane-routed-8 sign-off; its ECO round 2 sign-off |
+| Setup, lane, 909 ps | met in every mode, SS to FF | +7.9 ps at SS (func and mbist), +124.4 ps in shift and capture | lane-routed-9 sign-off |
+| Hold, lane | met in every mode | +0.2 ps at FF in every mode | lane-routed-9 sign-off |
+| Clock slew, lane | at most 60 ps at TT | 33.7 ps (pass); port skew 41.7 ps at SS against 45.45 ps | lane-routed-9 sign-off |
+| Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss); a slew-only ECO round gives a clean layout but leaves 7 pins at SS (458.3 ps) | lane-routed-9 sign-off; its ECO round |
 | Setup, engine | met in every mode, SS to FF | -21.5 ps at SS in func (31 endpoints, the staging SRAMs' write data) and -6.7 ps in mbist (miss); +171.8 ps in shift and capture (flat timing) | engine-pass-13 sign-off, signoff/flat_timing.sh |
 | Hold, engine | met in every mode | -9.1 ps at FF in every mode (1 endpoint) and -4.3 ps at SS in shift and capture (1 endpoint) (miss); engine-pass-8 read -213 ps | engine-pass-13 sign-off |
 | Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 195.95 ps at TT on 55 of 11,308 pins, the worst on hclk's tree (miss); port skew 42.8 ps at FF (pass) | engine-pass-13 sign-off |
@@ -130,22 +120,23 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 
 Every miss stands in tb/pending with its figure and run.
 
-- Lane: electrical, 23 pins over the slew limit after routing in lane-routed-8 (4 at SS on the banks' nets,
-  19 scan enable pins at FF). The slew-only ECO rounds (flow/flow.mk, `make lane-eco`, `make lane-eco2`) bring
-  it to 2 pins, but their layout fails lvs, routing and the deck: flow/common/eco.tcl extracted parasitics,
-  which drops the router's patches, before writing its database. It now writes first; the rounds have not been
-  run again, so neither round's database is used.
-- Engine: engine-pass-14 answers engine-pass-13's sign-off misses in the flow (M7 straps of 0.544 um, far
-  clock loads, long wires and wide nets, setup margin) and has not been through sign-off; engine-pass-13's
-  figures stand in the table and in tb/pending until it has. The clock gate that engine-pass-13's tree stage
-  left without a clock is put back by the tree stage (no gate needed it in engine-pass-14's tree stage), and
-  flow/engine/clock_pin_fix.tcl does the same on a routed database.
-- An ECO round's layout has not yet passed the deck (above, fixed in the script but not yet run); a round
-  also routes every net again in detail: with only the touched nets' wires removed, the router routed the
-  lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage, which touches
-  one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes cannot be added
-  inside the flow's stages (a scene defined after loading stops it when wires are estimated), so mode-aware
-  repair goes through the flow mode, which now times the scan modes' hold.
+- Lane: electrical, 23 pins over the slew limit after routing in lane-routed-9 (4 at SS on the banks' nets,
+  19 scan enable pins at FF). The slew-only ECO round (`make lane-eco`) now writes a clean layout, but it routes
+  every net again and leaves 7 bank pins over the limit (runs/lane-routed-9.rst), so its database is not used.
+- Engine: the RTL after the six port defects has been laid out to global route (engine-pass-16) and has not
+  been through sign-off; engine-pass-13's sign-off figures stand in the table and in tb/pending until it has.
+  engine-pass-14's flow, which engine-pass-16 uses, answers engine-pass-13's misses (M7 straps of 0.544 um, far
+  clock loads, long wires and wide nets, setup margin); the clock gate that engine-pass-13's tree stage left
+  without a clock is put back by the tree stage, and flow/engine/clock_pin_fix.tcl does the same on a routed
+  database. Hold buffers that setup cannot afford after global route come out in a step of their own
+  (flow/engine/hold_trim.tcl).
+- An ECO round routes every net again in detail: with only the touched nets' wires removed, the router routed
+  the lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage, which
+  touches one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes cannot be
+  added inside the flow's stages (a scene defined after loading stops it when wires are estimated), so
+  mode-aware repair goes through the flow mode, which now times the scan modes' hold.
+- With write responses 400 cycles after the last beat, beyond the latencies the specification gives, the
+  workload measures 487 clusters per 1,000 cycles (runs/mutant-survivors.rst).
 - Release 1.0 needs one `make signoff` from a clean checkout. The stages are content-stamped, so a clean
   checkout reuses a build folder whose stages are current; the hand-off and the signoff target's parts were
   made ready for it (the engine's views, abstract and chain file count their scripts by content, and the
