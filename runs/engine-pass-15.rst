@@ -56,3 +56,33 @@ write data from ``u_axi_read`` (-19.1 ps, as in engine-pass-13), ``u_run_control
 Crossings on the tree stage's database (nets renamed as the route stage does, in a scratch copy) passed 13 of 14
 entries. The one that failed named the scan chains that end on ``hclk`` registers, and no chain ends there in
 this placement, so commit 00b21e2 removes it.
+
+engine-pass-16 (commit 90ea2f1)
+-------------------------------
+
+The same flow on the RTL with the ring W buffer, and the hold trim as a step between global and detailed
+routing (its first version, inside global route's session, stopped the stage with EST-0104 after its repairs,
+which cost one global route of 19 minutes). Synthesis gave 56,015 cells for the top's own logic.
+
+====================================  ====================  ====================
+                                      engine-pass-15        engine-pass-16
+====================================  ====================  ====================
+tree stage repair, setup              -36.4 ps              +4.6 ps
+tree stage repair, hold               -2.0 ps               -41.7 ps (TNS -109 ps)
+global route overflow                 0                     0
+global route wire                     694,483 um            690,366 um
+global route repair, setup            -57.7 ps, 737 ends    -3.4 ps, 1 end
+global route repair, hold             +10.0 ps, 835 bufs    +10.0 ps, 428 bufs
+hold trim                             74 buffers (trial)    none qualified
+====================================  ====================  ====================
+
+The modes on global route's database, each in a session of its own with its sign-off SDC, propagated clocks
+and global-route parasitics, with the slow and fast corners loaded together::
+
+    func     setup  -3.4 ps (1 endpoint)    hold -3.6 ps (TNS -13.4 ps, staging SRAM write data at FF)
+    mbist    setup  -3.4 ps                 hold +4.1 ps
+    shift    setup +196.4 ps                hold -3.6 ps
+    capture  setup +196.4 ps                hold -3.6 ps
+
+The ring's output multiplexer leaves ``m_axi_wdata`` 12.7 ps of setup at SS. Detailed routing started at
+13:27 UTC on 12 threads (17,688 markers at 10% of its first pass). It has not been through sign-off.
