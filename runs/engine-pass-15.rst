@@ -84,5 +84,17 @@ and global-route parasitics, with the slow and fast corners loaded together::
     shift    setup +196.4 ps                hold -3.6 ps
     capture  setup +196.4 ps                hold -3.6 ps
 
-The ring's output multiplexer leaves ``m_axi_wdata`` 12.7 ps of setup at SS. Detailed routing started at
+The ring's output multiplexer leaves ``m_axi_wdata`` 12.7 ps of setup at SS.
+
+Sign-off's netlist checks on global route's database, with its nets renamed as the route stage renames them, in
+a scratch copy and a scratch configuration (``--only gatesim,crossings,structure,rtl``)::
+
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    13 of 13 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  rtl          7 of 7 items passed
+
+So every gate-level run passes on the synthesised and the global-route netlists from three random starts and
+from all ones, the HREADYOUT check at every ``hclk`` edge of each reset among them, and the netlist matches the
+RTL. These are not the routed database's results. Detailed routing started at
 13:27 UTC on 12 threads (17,688 markers at 10% of its first pass). It has not been through sign-off.
