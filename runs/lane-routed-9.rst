@@ -48,3 +48,12 @@ ran on lane-routed-9, and ``signoff run`` with its database and GDS in a scratch
 So the script's layout is now clean, and the round clears the 19 scan enable pins at FF, but routing every net
 again leaves other bank nets over the slew limit, worse than before (458.3 ps against 345.2 ps). The base
 database stays final, and electrical stays open. The second round (``make lane-eco2``) was not run.
+
+What it leaves
+--------------
+
+The four SS pins share one net, ``u_banks/net4510``: a BUFx2 placed at (97.8, 65.6) um by the placement repair
+drives five NOR2 inputs along a row, the far two 74 um away at x = 23.4 um. The repairs at global route left it as it
+was; its slew was not read on their estimates. The engine buffers such wires before global route
+(flow/engine/pre_grt.tcl, every net over 120 um or 40 loads); the lane has no such step. One would change the
+lane's routing, and so its views and every engine stage from the tree on, so it waits for the next lane run.
