@@ -96,5 +96,36 @@ a scratch copy and a scratch configuration (``--only gatesim,crossings,structure
 
 So every gate-level run passes on the synthesised and the global-route netlists from three random starts and
 from all ones, the HREADYOUT check at every ``hclk`` edge of each reset among them, and the netlist matches the
-RTL. These are not the routed database's results. Detailed routing started at
-13:27 UTC on 12 threads (17,688 markers at 10% of its first pass). It has not been through sign-off.
+RTL. These are not the routed database's results. 
+
+Detailed routing, 12 threads, took 91 minutes (peak 21.8 GB): 17,688 markers after the first pass, 1,899 after
+the next and none at the end, with 572,758 um of wire. The clock pin stage found 0 of 136 clock gates without a
+clock. The flow's final report (flow mode) read setup -11.2 ps on one endpoint and 40 hold misses.
+
+``signoff run signoff/engine.toml -j 8 --only slack,electrical,clocks,structure,constrained`` on the routed
+database::
+
+    FAIL  structure    7 of 8 items passed
+        fail pending/*: nothing fails under the pending row engine:structure: remove the row
+    OPEN  electrical   13 of 25 items passed
+        fail slew/func/SS: 1 pins over; worst u_tap/jtag_tdo$_DFF_NN0_/SETN 0.3782 ns (at most 0.32)
+    OPEN  slack        76 of 90 items passed
+        fail setup/func/SS: -0.011171 ns, u_lane3/scan_out[7] to
+             u_gain_filter/g_multiplier[0].u_multiplier/rows_q[3]$_DFF_P_/SI; 1 of 24303 endpoints miss
+        fail hold/func/SS: -0.006902 ns, u_axi_read/beat_data[87]$_DFF_P_/QN to u_axi_read/fifo_data[215]$_DFF_P_/D;
+             6 of 23636 endpoints miss
+        fail hold/func/FF: -0.007667 ns, u_collector/low_half[223]$_DFF_P_/QN to u_collector/low_half[160]$_DFF_P_/SI;
+             18 of 23636 endpoints miss, by 0.07647 ns in all
+
+=====================================  ==========================  ==========================
+                                       engine-pass-13 (sign-off)   engine-pass-16 (partial)
+=====================================  ==========================  ==========================
+setup, worst (SS)                      -21.5 ps, 31 endpoints      -11.2 ps, 1 endpoint
+hold, worst (FF)                       -9.1 ps, 1 endpoint         -7.7 ps, 18 endpoints
+pins over the slew limit (SS)          57                          1
+clock gates without a clock            1                           0
+=====================================  ==========================  ==========================
+
+The shift and capture modes meet setup, and every mode misses hold on the same endpoints. The one slew pin is the
+TAP's ``trst_n`` net at a set pin. These are the misses for the ECO stage on the routed database
+(flow/common/eco.tcl, ``make engine-eco``), which was not run in this pass. CLOCKS_LINE

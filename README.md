@@ -8,7 +8,7 @@ sixteen innovations. Registers sit on AHB-Lite, and an IEEE 1149.1 TAP starts an
 target is ASAP7 at 1.10 GHz with OpenROAD-flow-scripts; the four lanes are one hardened partition placed four
 times under the top.
 
-![The routed engine (engine-pass-13): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
+![The routed engine (engine-pass-16): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
 
 The design is not signed off. The lane of run lane-routed-9 (lane-routed-8 built again from a clean build folder
 with the same figures, on the lane RTL of the freeze) routed with no marker, and its full `signoff run` passed
@@ -20,19 +20,18 @@ the limit (458.3 ps), so the lane's final database stays the base flow's (runs/l
 The RTL changed after engine-pass-14 for six defects found at the engine's ports (table below), so every engine
 figure from a sign-off (engine-pass-13 and earlier) is of the RTL before them. engine-pass-15 took the new RTL
 to global route and read -57.7 ps behind `m_axi_wready`, in the W buffer that the throughput change had
-deepened; the buffer became a ring (commit c83f3df). engine-pass-16, on this RTL and this commit's flow,
-reached global route with setup -3.4 ps on one endpoint (a scan input, timed at 909 ps in the flow mode) and
-hold met, with no overflow (runs/engine-pass-15.rst). It was in detailed routing when this commit was made,
-and has not been through sign-off. The last full engine sign-off (engine-pass-13) missed setup by 21.5 ps and
-hold by 9.1 ps, and failed electrical, clock slew, the deck's M7 width rule and the checks behind one unclocked
-clock gate; engine-pass-14's flow, which engine-pass-16 uses, answers each of those and has not been signed
-off either.
+deepened; the buffer became a ring (commit c83f3df). engine-pass-16, on this RTL and the flow of commit
+90ea2f1, routed with no marker. A partial `signoff run` on it (slack, electrical, structure) reads setup -11.2 ps
+at SS on one endpoint in func and mbist (a scan input), with shift and capture met, hold -7.7 ps at FF on 18
+endpoints in every mode, and one pin over the slew limit (the TAP's `trst_n` net, 378.2 ps), against
+engine-pass-13's -21.5 ps, -9.1 ps and 57 pins; every clock gate is clocked. The rest of its sign-off has not
+been run, and the ECO stage for those last misses has not been run on it (runs/engine-pass-15.rst).
 
-Release 1.0 has not been made: its `make signoff` needs a routed engine of the present RTL, and the lane's
-electrical miss stands.
+Release 1.0 has not been made: the engine's misses above and the lane's electrical miss stand, and
+`make signoff` has not been run on this RTL.
 
 The RTL is frozen (see the specification, RTL freeze). Since the freeze it changed for these reasons, each a
-test that failed on the RTL before the change and is now part of the benches:
+failing test, now part of the benches, or a report:
 
 | Change | Failing test | Commits |
 |---|---|---|
@@ -44,14 +43,15 @@ test that failed on the RTL before the change and is now part of the benches:
 | call bursts leave the staging buffer at one beat a cycle and call beats go ahead of intensity writes, so lane admission no longer slips | bench, workload: 4,100 cycles a lane batch (499 per 1,000 cycles) at a fixed 200-cycle read latency | 15f72b6 |
 | a crossing's destination leaves reset with acknowledge high and serves only a request it has seen low since, so a BIST start is not served again after `rst_n` alone with `tck` stopped | bench, tap_bist | 61993ab |
 | a crossing's source loads its payload only out of reset and once the destination has seen the request drop, so no snapshot changes under capture when `rst_n` falls | handshake unit bench (tb/unit/handshake_tb.sv) | 34c1e88 |
+| the W output buffer of the call burst change is a ring read at a pointer, so `m_axi_wready` reaches no clock gate enable | engine-pass-15's global route report: -57.7 ps from `m_axi_wready` | c83f3df |
 
-The last six changes come after every layout run recorded in runs/ up to engine-pass-14 and lane-routed-8. None of
+The last seven changes come after every layout run recorded in runs/ up to engine-pass-14 and lane-routed-8. None of
 them touches the lane's RTL.
 
 ## Targets and results
 
-Figures name the run that made them; the runs are recorded in runs/ with their commits. The engine's layout
-figures from a sign-off are engine-pass-13's, on the RTL before the six port defects.
+Figures name the run that made them; the runs are recorded in runs/ with their commits. Engine rows that name
+engine-pass-13 are of the RTL before the six port defects; engine-pass-16's sign-off has not been completed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -67,11 +67,11 @@ figures from a sign-off are engine-pass-13's, on the RTL before the six port def
 | Hold, lane | met in every mode | +0.2 ps at FF in every mode | lane-routed-9 sign-off |
 | Clock slew, lane | at most 60 ps at TT | 33.7 ps (pass); port skew 41.7 ps at SS against 45.45 ps | lane-routed-9 sign-off |
 | Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss); a slew-only ECO round gives a clean layout but leaves 7 pins at SS (458.3 ps) | lane-routed-9 sign-off; its ECO round |
-| Setup, engine | met in every mode, SS to FF | -21.5 ps at SS in func (31 endpoints, the staging SRAMs' write data) and -6.7 ps in mbist (miss); +171.8 ps in shift and capture (flat timing) | engine-pass-13 sign-off, signoff/flat_timing.sh |
-| Hold, engine | met in every mode | -9.1 ps at FF in every mode (1 endpoint) and -4.3 ps at SS in shift and capture (1 endpoint) (miss); engine-pass-8 read -213 ps | engine-pass-13 sign-off |
+| Setup, engine | met in every mode, SS to FF | -11.2 ps at SS in func and mbist (1 endpoint, a scan input) (miss); shift and capture met | engine-pass-16, partial sign-off |
+| Hold, engine | met in every mode | -7.7 ps at FF (18 endpoints) and -6.9 ps at SS (6 endpoints) in every mode (miss) | engine-pass-16, partial sign-off |
 | Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 195.95 ps at TT on 55 of 11,308 pins, the worst on hclk's tree (miss); port skew 42.8 ps at FF (pass) | engine-pass-13 sign-off |
-| Slew and load, engine | Liberty limits | 57 pins at SS over 320 ps, worst 420.2 ps (miss); no load misses | engine-pass-13 sign-off |
-| Connectivity, engine | every register clocked, netlist equal to the RTL | one clock gate without a clock after the tree stage, so 8 registers unclocked (miss); outputs 300 of 300 equal to the RTL | engine-pass-13 sign-off |
+| Slew and load, engine | Liberty limits | 1 pin over 320 ps, u_tap/jtag_tdo's set pin on the `trst_n` net at 378.2 ps (miss); no load misses | engine-pass-16, partial sign-off |
+| Connectivity, engine | every register clocked, netlist equal to the RTL | every clock gate clocked (structure passes); rtl, crossings and gatesim pass on the global-route netlist, not yet run on the routed one | engine-pass-16, partial sign-off and a scratch sign-off of its global route |
 | SLVT share | at most 28% | 17.48% over engine and four lanes (pass) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
 | Scan chains | 32, within 2% | 1,298 to 1,299 flops (0.08%, pass); the shift simulation needs the chain file, which the hand-off did not write on this engine (it passed through all 32 chains on engine-pass-8) | engine-pass-13, signoff/final_targets.sh |
 | Scan wire share | under 8% | 5.43% of signal wire (pass; engine-pass-8 8.46%) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
