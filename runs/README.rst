@@ -51,7 +51,7 @@ engine-pass-12                    e0cd84a   tree (ended)    -13.1     -25.6     
 engine-pass-13 (sign-off)         f85750e   GDS, sign-off   -21.5     -292       -9.1       0         80 **  68,022 cells, 84.9% of the core, 13 hclk chain buffers
 engine-pass-14                    32a3041   global route    -4.5 *    -7.1 *     -85.3 *    0         n/a     in detailed routing; 1,142 pre-route buffers
 engine-pass-15                    fbbeef2   global route    -57.7 *   -10,874 *  +10.0 *    0         n/a     57,429 top cells (synthesis); stopped: W buffer
-engine-pass-16                    90ea2f1   global route    -3.4 *    -3.4 *     +10.0 *    0         n/a     56,015 top cells (synthesis); in detailed routing
+engine-pass-16 (partial sign-off) 90ea2f1   GDS, partial    -11.2     -11.2      -7.7       0         0 **    56,015 top cells (synthesis); 1 slew pin
 ================================  ========  ==============  ========  =========  =========  ========  ======  =====================================
 
 The engine-first-pass timing is from placement; its repairs after the tree were turned off (see its record).
