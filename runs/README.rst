@@ -75,6 +75,10 @@ extraction) and ** the router's markers; sign-off was not run on it.
 In the engine-trial-9 row, * is the flow's own view with the port buffers beside the west pins: setup and TNS in
 the global route stage's report, and hold after the repair at the tree stage with its 10 ps margin (global
 route repaired no hold).
+In the engine-pass-16 row the slack is a partial sign-off's (slack, electrical and structure only, setup at SS
+and hold at FF over every mode), and ** is the router's count; the deck was not run on it. In the engine-pass-15
+and engine-pass-16 global-route figures, * is the repair at global route (flow mode).
+
 The lane-routed-1, lane-routed-2, lane-routed-3 and lane-routed-5 rows are sign-off's: slack in every mode at SS, TT and FF on extracted parasitics, and the DRC
 count of the kit's deck on the GDS (the router itself left none).
 
