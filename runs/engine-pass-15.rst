@@ -128,4 +128,4 @@ clock gates without a clock            1                           0
 
 The shift and capture modes meet setup, and every mode misses hold on the same endpoints. The one slew pin is the
 TAP's ``trst_n`` net at a set pin. These are the misses for the ECO stage on the routed database
-(flow/common/eco.tcl, ``make engine-eco``), which was not run in this pass. CLOCKS_LINE
+(flow/common/eco.tcl, ``make engine-eco``), which was not run in this pass.
