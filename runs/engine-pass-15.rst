@@ -107,6 +107,10 @@ database::
 
     FAIL  structure    7 of 8 items passed
         fail pending/*: nothing fails under the pending row engine:structure: remove the row
+    FAIL  clocks       44 of 45 items passed
+        fail pending/*: nothing fails under the pending row engine:clocks: remove the row
+    FAIL  constrained  33 of 34 items passed
+        fail pending/*: nothing fails under the pending row engine:constrained: remove the row
     OPEN  electrical   13 of 25 items passed
         fail slew/func/SS: 1 pins over; worst u_tap/jtag_tdo$_DFF_NN0_/SETN 0.3782 ns (at most 0.32)
     OPEN  slack        76 of 90 items passed
@@ -124,8 +128,12 @@ setup, worst (SS)                      -21.5 ps, 31 endpoints      -11.2 ps, 1 e
 hold, worst (FF)                       -9.1 ps, 1 endpoint         -7.7 ps, 18 endpoints
 pins over the slew limit (SS)          57                          1
 clock gates without a clock            1                           0
+clock slew at TT (limit 60 ps)         195.95 ps, 55 pins over     57.5 ps, none over
+port skew, clk (limit 45.45 ps)        42.8 ps                     44.9 ps (FF)
 =====================================  ==========================  ==========================
 
-The shift and capture modes meet setup, and every mode misses hold on the same endpoints. The one slew pin is the
+Structure, clocks and constrained fail only on their pending rows, which the run asks to remove, so nothing
+fails under them; those rows are gone. The shift and capture modes meet setup, and every mode misses hold on
+the same endpoints. The one slew pin is the
 TAP's ``trst_n`` net at a set pin. These are the misses for the ECO stage on the routed database
 (flow/common/eco.tcl, ``make engine-eco``), which was not run in this pass.

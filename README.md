@@ -21,7 +21,8 @@ The RTL changed after engine-pass-14 for six defects found at the engine's ports
 figure from a sign-off (engine-pass-13 and earlier) is of the RTL before them. engine-pass-15 took the new RTL
 to global route and read -57.7 ps behind `m_axi_wready`, in the W buffer that the throughput change had
 deepened; the buffer became a ring (commit c83f3df). engine-pass-16, on this RTL and the flow of commit
-90ea2f1, routed with no marker. A partial `signoff run` on it (slack, electrical, structure) reads setup -11.2 ps
+90ea2f1, routed with no marker. A partial `signoff run` on it (slack, electrical, clocks, structure, constrained) passes
+clocks (57.5 ps of clock slew at TT), structure and constrained, and reads setup -11.2 ps
 at SS on one endpoint in func and mbist (a scan input), with shift and capture met, hold -7.7 ps at FF on 18
 endpoints in every mode, and one pin over the slew limit (the TAP's `trst_n` net, 378.2 ps), against
 engine-pass-13's -21.5 ps, -9.1 ps and 57 pins; every clock gate is clocked. The rest of its sign-off has not
@@ -69,7 +70,7 @@ engine-pass-13 are of the RTL before the six port defects; engine-pass-16's sign
 | Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss); a slew-only ECO round gives a clean layout but leaves 7 pins at SS (458.3 ps) | lane-routed-9 sign-off; its ECO round |
 | Setup, engine | met in every mode, SS to FF | -11.2 ps at SS in func and mbist (1 endpoint, a scan input) (miss); shift and capture met | engine-pass-16, partial sign-off |
 | Hold, engine | met in every mode | -7.7 ps at FF (18 endpoints) and -6.9 ps at SS (6 endpoints) in every mode (miss) | engine-pass-16, partial sign-off |
-| Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 195.95 ps at TT on 55 of 11,308 pins, the worst on hclk's tree (miss); port skew 42.8 ps at FF (pass) | engine-pass-13 sign-off |
+| Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 57.5 ps at TT (pass); port skew 44.9 ps at FF (pass) | engine-pass-16, partial sign-off |
 | Slew and load, engine | Liberty limits | 1 pin over 320 ps, u_tap/jtag_tdo's set pin on the `trst_n` net at 378.2 ps (miss); no load misses | engine-pass-16, partial sign-off |
 | Connectivity, engine | every register clocked, netlist equal to the RTL | every clock gate clocked (structure passes); rtl, crossings and gatesim pass on the global-route netlist, not yet run on the routed one | engine-pass-16, partial sign-off and a scratch sign-off of its global route |
 | SLVT share | at most 28% | 17.48% over engine and four lanes (pass) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
