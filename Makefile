@@ -82,28 +82,29 @@ $(FLOW_BUILD)/engine/stamps/handoff_abstract.hash: flow/engine/abstract.tcl flow
 $(FLOW_BUILD)/engine/stamps/handoff_scan.hash: flow/common/write_scan_chains.tcl flow/common/scan_clock.tcl flow-stamps
 	$(flow_stamp)
 
-$(ENGINE_RESULTS)/bce_engine.lef: $(FLOW_BUILD)/engine/finish.done $(FLOW_BUILD)/engine/stamps/handoff_abstract.hash
+# The engine's hand-off comes from its final database, the ECO round's (ENGINE_FINAL, flow/flow.mk)
+$(ENGINE_FINAL)/bce_engine.lef: $(ENGINE_FINAL_DONE) $(FLOW_BUILD)/engine/stamps/handoff_abstract.hash
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) run DESIGN_CONFIG=$(CURDIR)/flow/engine/config.mk \
-		WORK_HOME=$(FLOW_BUILD)/engine NUM_CORES=$(NUM_CORES) RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract
+		WORK_HOME=$(FLOW_BUILD)/engine FLOW_VARIANT=$(ENGINE_FINAL_VARIANT) NUM_CORES=$(NUM_CORES) \
+		RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl RUN_LOG_NAME_STEM=abstract
 
 # Scan chain definitions, traced on both final databases
-$(ENGINE_RESULTS)/bce_engine_scan.def: $(FLOW_BUILD)/engine/finish.done $(FLOW_BUILD)/lane/finish.done \
+$(ENGINE_FINAL)/bce_engine_scan.def: $(ENGINE_FINAL_DONE) $(FLOW_BUILD)/lane/finish.done \
 		$(FLOW_BUILD)/engine/stamps/handoff_scan.hash
-	SCAN_ENGINE_DB=$(ENGINE_RESULTS)/6_final.odb SCAN_LANE_DB=$(LANE_FINAL)/6_final.odb SCAN_CHAINS_DEF=$@ \
+	SCAN_ENGINE_DB=$(ENGINE_FINAL)/6_final.odb SCAN_LANE_DB=$(LANE_FINAL)/6_final.odb SCAN_CHAINS_DEF=$@ \
 		openroad -exit -no_init flow/common/write_scan_chains.tcl
 
-handoff: lane-final lane-abstract engine-final $(ENGINE_RESULTS)/bce_engine.lef $(ENGINE_RESULTS)/bce_engine_scan.def engine-views
+handoff: lane-final lane-abstract engine-eco-vt $(ENGINE_FINAL)/bce_engine.lef $(ENGINE_FINAL)/bce_engine_scan.def engine-views
 	mkdir -p $(HANDOFF)/engine $(HANDOFF)/lane
-	cp $(ENGINE_RESULTS)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
-	cp $(ENGINE_RESULTS)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef
-	cp $(ENGINE_RESULTS)/6_final.v $(HANDOFF)/engine/bce_engine.v
-	cp $(ENGINE_RESULTS)/6_final.spef $(HANDOFF)/engine/bce_engine.spef
-	cp $(ENGINE_RESULTS)/bce_engine_scan.def $(HANDOFF)/engine/bce_engine_scan.def
+	cp $(ENGINE_FINAL)/6_final.gds $(HANDOFF)/engine/bce_engine.gds
+	cp $(ENGINE_FINAL)/bce_engine.lef $(HANDOFF)/engine/bce_engine.lef
+	cp $(ENGINE_FINAL)/6_final.v $(HANDOFF)/engine/bce_engine.v
+	cp $(ENGINE_FINAL)/6_final.spef $(HANDOFF)/engine/bce_engine.spef
+	cp $(ENGINE_FINAL)/bce_engine_scan.def $(HANDOFF)/engine/bce_engine_scan.def
 	cp constraints/engine.sdc constraints/engine_func.sdc constraints/engine_shift.sdc \
 		constraints/engine_capture.sdc constraints/engine_mbist.sdc constraints/engine_view.sdc $(HANDOFF)/engine/
-	cp $(ENGINE_RESULTS)/bce_engine_slow.lib $(ENGINE_RESULTS)/bce_engine_fast.lib \
-		$(ENGINE_RESULTS)/bce_engine_typical.lib $(HANDOFF)/engine/
+	cp $(ENGINE_FINAL)/bce_engine_slow.lib $(ENGINE_FINAL)/bce_engine_fast.lib \
+		$(ENGINE_FINAL)/bce_engine_typical.lib $(HANDOFF)/engine/
 	cp $(LANE_FINAL)/6_final.gds $(HANDOFF)/lane/bce_lane.gds
 	cp $(LANE_RESULTS)/bce_lane.lef $(HANDOFF)/lane/bce_lane.lef
 	cp $(LANE_RESULTS)/bce_lane_slow.lib $(LANE_RESULTS)/bce_lane_fast.lib $(LANE_RESULTS)/bce_lane_typical.lib \

@@ -288,7 +288,18 @@ ENGINE_ECO_SDC ?= $(FLOW_ROOT)/constraints/engine_flow.sdc
 # stopped OpenROAD when the layer RC was set or wires were estimated for them (an out-of-range index), and the
 # eco script sets the layer RC after its scenes. The flow mode now times the scan modes' hold itself.
 ENGINE_ECO_MODES ?=
-ENGINE_ECO_SETUP ?= 0
+# engine-pass-16's sign-off left one setup miss at SS (-11.2 ps, a lane's scan output into a flop's scan input,
+# timed in func and mbist) and hold misses at FF (-7.7 ps, 18 scan inputs) and SS (-6.9 ps, 6 AXI read FIFO
+# inputs), with 14 setup endpoints within 15 ps and 355 FF hold endpoints within 10 ps. The round repairs setup and
+# hold against the routed database's own parasitics with 10 ps margins, and slew and load as the lane's round does.
+# repair_timing left the setup miss as it was (only two Vt swaps elsewhere), so the round clocks its capture
+# register later (ECO_SKEW, flow/common/eco_skew.tcl): one BUFx2 ahead of its clock pin read +8.3 ps on it, with
+# 90.4 ps of setup left on the paths it launches and 106.4 ps of hold on those it captures.
+# Every signal net is routed again from the guides (ECO_REROUTE_ALL, as in the lane's round), since a routed
+# database's incremental detailed route in a new session routed every net again over the old wires.
+ENGINE_ECO_SETUP ?= 1
+ENGINE_ECO_SETUP_MARGIN ?= 10
+ENGINE_ECO_HOLD_MARGIN ?= 10
 # A new session's incremental global route first finds pin access and routes the whole engine globally again,
 # which the route stage does in 10.6 and 4.6 minutes on 6 threads (engine-pass-9). engine-pass-8's round on
 # 2 threads was still there after 50 minutes, so the stage runs on a pinned 12 threads.
@@ -296,7 +307,7 @@ ENGINE_ECO_CORES ?= 12
 ENGINE_BASE = $(ENGINE_BUILD)/results/asap7/engine/base
 ENGINE_ECO = $(ENGINE_BUILD)/results/asap7/engine/eco
 
-$(ENGINE_BUILD)/stamps/eco.hash: $(FLOW_ROOT)/flow/common/eco.tcl $(ENGINE_ECO_SDC) $(wildcard $(FLOW_ROOT)/constraints/engine*.sdc) \
+$(ENGINE_BUILD)/stamps/eco.hash: $(FLOW_ROOT)/flow/common/eco.tcl $(FLOW_ROOT)/flow/common/eco_skew.tcl $(ENGINE_ECO_SDC) $(wildcard $(FLOW_ROOT)/constraints/engine*.sdc) \
 		$(LANE_VIEW_FILES) flow-stamps
 	$(flow_stamp)
 
@@ -307,31 +318,59 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/eco
 	$(call flow_orfs,engine) FLOW_VARIANT=eco NUM_CORES=$(ENGINE_ECO_CORES) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco ECO_INPUT=$(ENGINE_BASE)/6_final.odb ECO_SDC=$(ENGINE_ECO_SDC) \
 		ECO_MODES='$(ENGINE_ECO_MODES)' \
-		ECO_SETUP=$(ENGINE_ECO_SETUP) ECO_OUTPUT=$(ENGINE_ECO)/6_1_fill.odb
+		ECO_SETUP=$(ENGINE_ECO_SETUP) ECO_SETUP_MARGIN=$(ENGINE_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ENGINE_ECO_HOLD_MARGIN) \
+		ECO_SKEW=1 ECO_REROUTE_ALL=1 ECO_OUTPUT=$(ENGINE_ECO)/6_1_fill.odb
 	$(call flow_orfs,engine) FLOW_VARIANT=eco do-6_final.sdc do-6_report
 	$(call flow_orfs,engine) FLOW_VARIANT=eco $(ENGINE_GDS_ARGS) do-gds
 	touch $@
+
+# Threshold-voltage swaps on the ECO round's routed database (flow/common/eco_vt.tcl), into the flow variant
+# 'eco_vt': the cells of the paths that miss setup by less than ENGINE_ECO_VT_MARGIN go to SLVT, which changes no
+# wire. The ECO round's slew repair, without the flow's dont-use list, left a path through two HB1xp67 repeaters
+# at -26.0 ps.
+ENGINE_ECO_VT = $(ENGINE_BUILD)/results/asap7/engine/eco_vt
+ENGINE_ECO_VT_MARGIN ?= 10
+
+$(ENGINE_BUILD)/stamps/eco_vt.hash: $(FLOW_ROOT)/flow/common/eco_vt.tcl flow-stamps
+	$(flow_stamp)
+
+$(ENGINE_BUILD)/eco_vt.done: $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/stamps/eco_vt.hash
+	mkdir -p $(ENGINE_ECO_VT)
+	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO_VT)/5_route.sdc
+	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO_VT)/6_1_fill.sdc
+	$(call flow_orfs,engine) FLOW_VARIANT=eco_vt NUM_CORES=$(ENGINE_ECO_CORES) run \
+		RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt ECO_INPUT=$(ENGINE_ECO)/6_final.odb \
+		ECO_SDC=$(ENGINE_ECO_SDC) ECO_VT_MARGIN=$(ENGINE_ECO_VT_MARGIN) ECO_OUTPUT=$(ENGINE_ECO_VT)/6_1_fill.odb
+	$(call flow_orfs,engine) FLOW_VARIANT=eco_vt do-6_final.sdc do-6_report
+	$(call flow_orfs,engine) FLOW_VARIANT=eco_vt $(ENGINE_GDS_ARGS) do-gds
+	touch $@
+
+# The engine's final database is the threshold-voltage round's (variant 'eco_vt'); the hand-off, the views and the
+# sign-off read it
+ENGINE_FINAL_VARIANT = eco_vt
+ENGINE_FINAL = $(ENGINE_BUILD)/results/asap7/engine/$(ENGINE_FINAL_VARIANT)
+ENGINE_FINAL_DONE = $(ENGINE_BUILD)/eco_vt.done
 
 # Engine timing models for chip integration
 # Written from the final database against the lane's final views, one corner a session, since with several
 # loaded the fast model takes the slow clock-to-output
 engine_view = $(MAKE) --no-print-directory -C $(ORFS_HOME) run \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/engine/config.mk WORK_HOME=$(ENGINE_BUILD) NUM_CORES=$(NUM_CORES) \
-	RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/timing_view.tcl RUN_LOG_NAME_STEM=view_$(1) VIEW_CORNER=$(1) \
-	VIEW_SOURCE=6_final
+	FLOW_VARIANT=$(ENGINE_FINAL_VARIANT) RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/timing_view.tcl \
+	RUN_LOG_NAME_STEM=view_$(1) VIEW_CORNER=$(1) VIEW_SOURCE=6_final
 
 $(ENGINE_BUILD)/stamps/views.hash: $(LANE_VIEW_FILES) $(FLOW_ROOT)/flow/engine/timing_view.tcl \
 		$(FLOW_ROOT)/constraints/engine_view.sdc flow-stamps
 	$(flow_stamp)
 
-$(ENGINE_BUILD)/views.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/views.hash
+$(ENGINE_BUILD)/views.done: $(ENGINE_FINAL_DONE) $(ENGINE_BUILD)/stamps/views.hash
 	$(call engine_view,slow)
 	$(call engine_view,fast)
 	$(call engine_view,typical)
 	touch $@
 
 .PHONY: engine-synth engine-floorplan engine-global-place engine-place engine-cts engine-route engine-final engine-eco \
-	engine-views
+	engine-eco-vt engine-views
 engine-synth: $(ENGINE_BUILD)/synth.done
 engine-floorplan: $(ENGINE_BUILD)/floorplan.done
 engine-global-place: $(ENGINE_BUILD)/global_place.done
@@ -340,4 +379,5 @@ engine-cts: $(ENGINE_BUILD)/cts.done
 engine-route: $(ENGINE_BUILD)/route.done
 engine-final: $(ENGINE_BUILD)/finish.done
 engine-eco: $(ENGINE_BUILD)/eco.done
+engine-eco-vt: $(ENGINE_BUILD)/eco_vt.done
 engine-views: $(ENGINE_BUILD)/views.done

@@ -229,6 +229,12 @@ if { [info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) } {
   set setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 60 }]
   repair_timing -setup -setup_margin $setup_margin -verbose
 }
+# ECO_SKEW clocks later the capture registers of the setup misses that the repair leaves, where their own paths
+# afford it (flow/common/eco_skew.tcl)
+if { [info exists ::env(ECO_SKEW)] && $::env(ECO_SKEW) } {
+  source [file join [file dirname [info script]] eco_skew.tcl]
+  eco_skew_setup 5.0 10.0
+}
 # ECO_HOLD = 0 leaves hold alone. In lane-routed-8's round, whose sign-off hold had passed, the hold repair put a
 # 205 ps delay cell (HB4xp67) on the scan_en trunk, which the flow mode times at 909 ps, and that path alone read
 # -107.9 ps of setup after the round: the repair judged the new nets without parasitics (EST-0027), as the SPEF
