@@ -96,9 +96,9 @@ The grid above the cells is sized for these bumps, so the chip's bump map must k
 ====== =========== ============================== ===================================================
 Layer  Direction   Straps                         Use
 ====== =========== ============================== ===================================================
-M9     vertical    1.8 um every 10 um for each    VDD centred 5 um past each multiple of 10 um, VSS on
-                   net                            the multiples, so a 16 um VDD pad lands on one VDD
-                                                  strap and a VSS pad on two VSS straps
+M9     vertical    1.8 um every 10 um for each    VSS centred 4.1 um past each multiple of 10 um, VDD
+                   net                            9.1 um past, so a 16 um VDD pad lands on two VDD
+                                                  straps and a VSS pad on one VSS strap
 M8     horizontal  1.8 um every 10 um for each    spreads the bumps' current
                    net
 M7     vertical    1.6 um every 10.8 um           carries the current down to the lanes' M6 straps
