@@ -23,8 +23,9 @@ add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.128 -pitch 3.6 -of
 
 # M8 and M9 carry power only. Straps of 1.6 um every 25 um dropped 4.7% on VDD and 5.9% on VSS (engine-pass-8),
 # about three times the engine's share, since that mesh has about 6 ohms a square against the bumps' 16 mA each.
-# Straps of 1.8 um every 10 um (the deck allows 2 um at most) bring it to about 2 ohms a square. VDD straps are
-# centred 5 um past each multiple of 10 um, under the bumps' centres, and VSS straps on the multiples.
+# Straps of 1.8 um every 10 um (the deck allows 2 um at most) bring it to about 2 ohms a square. pdngen lays VSS
+# first from the offset, so VSS straps are centred 4.1 um past each multiple of 10 um and VDD straps 9.1 um past
+# (engine-pass-16); a 16 um VDD pad covers two VDD straps and a VSS pad one VSS strap.
 add_pdn_stripe -grid engine -layer M8 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 4.1
 add_pdn_stripe -grid engine -layer M9 -width 1.8 -spacing 3.2 -pitch 10.0 -offset 4.1
 add_pdn_connect -grid engine -layers {M1 M2}
