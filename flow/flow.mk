@@ -331,7 +331,9 @@ $(ENGINE_BUILD)/eco.done: $(ENGINE_BUILD)/finish.done $(ENGINE_BUILD)/stamps/eco
 ENGINE_ECO_VT = $(ENGINE_BUILD)/results/asap7/engine/eco_vt
 ENGINE_ECO_VT_MARGIN ?= 10
 
-$(ENGINE_BUILD)/stamps/eco_vt.hash: $(FLOW_ROOT)/flow/common/eco_vt.tcl flow-stamps
+ENGINE_ECO_VT_HOLD_PINS = $(FLOW_ROOT)/flow/engine/eco_hold_pins.txt
+
+$(ENGINE_BUILD)/stamps/eco_vt.hash: $(FLOW_ROOT)/flow/common/eco_vt.tcl $(ENGINE_ECO_VT_HOLD_PINS) flow-stamps
 	$(flow_stamp)
 
 $(ENGINE_BUILD)/eco_vt.done: $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/stamps/eco_vt.hash
@@ -340,7 +342,8 @@ $(ENGINE_BUILD)/eco_vt.done: $(ENGINE_BUILD)/eco.done $(ENGINE_BUILD)/stamps/eco
 	cp $(ENGINE_BASE)/5_route.sdc $(ENGINE_ECO_VT)/6_1_fill.sdc
 	$(call flow_orfs,engine) FLOW_VARIANT=eco_vt NUM_CORES=$(ENGINE_ECO_CORES) run \
 		RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco_vt.tcl RUN_LOG_NAME_STEM=eco_vt ECO_INPUT=$(ENGINE_ECO)/6_final.odb \
-		ECO_SDC=$(ENGINE_ECO_SDC) ECO_VT_MARGIN=$(ENGINE_ECO_VT_MARGIN) ECO_OUTPUT=$(ENGINE_ECO_VT)/6_1_fill.odb
+		ECO_SDC=$(ENGINE_ECO_SDC) ECO_VT_MARGIN=$(ENGINE_ECO_VT_MARGIN) ECO_VT_HOLD_PINS=$(ENGINE_ECO_VT_HOLD_PINS) \
+		ECO_OUTPUT=$(ENGINE_ECO_VT)/6_1_fill.odb
 	$(call flow_orfs,engine) FLOW_VARIANT=eco_vt do-6_final.sdc do-6_report
 	$(call flow_orfs,engine) FLOW_VARIANT=eco_vt $(ENGINE_GDS_ARGS) do-gds
 	touch $@

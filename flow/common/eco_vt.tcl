@@ -116,9 +116,109 @@ for { set round 0 } { $round < $vt_rounds } { incr round } {
   vt_report "round $round"
 }
 
-puts "eco_vt: [dict size $swapped] cells swapped to SLVT"
+# Hold misses that sign-off reads and this session does not: ECO_VT_HOLD_PINS names a file of endpoints, one a
+# line, each with the hold it needs in ps over this session's own reading. The cells of the worst hold path to
+# each go one at a time, from the endpoint back, to the next slower flavour (SLVT to LVT, LVT to RVT), each kept
+# only if every setup path through it keeps vt_margin, until the endpoint has gained what it needs.
+proc vt_slower { master } {
+  if { [regexp {^(.*)_ASAP7_75t_SL$} $master -> base] } {
+    set name ${base}_ASAP7_75t_L
+  } elseif { [regexp {^(.*)_ASAP7_75t_L$} $master -> base] } {
+    set name ${base}_ASAP7_75t_R
+  } else {
+    return ""
+  }
+  if { [get_lib_cells -quiet */$name] eq "" } {
+    return ""
+  }
+  return $name
+}
+
+proc vt_worst_setup_through { inst_name } {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction == output"] {
+    set paths [find_timing_paths -path_delay max -through $pin -sort_by_slack -group_path_count 1]
+    if { [llength $paths] > 0 } {
+      set slack [get_property [lindex $paths 0] slack]
+      if { $slack < $worst } {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc vt_hold_slack { pin_name } {
+  return [get_property [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay min] 0] slack]
+}
+
+set slowed [dict create]
+if { [info exists ::env(ECO_VT_HOLD_PINS)] && $::env(ECO_VT_HOLD_PINS) ne "" } {
+  set handle [open $::env(ECO_VT_HOLD_PINS)]
+  set entries {}
+  foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if { $line eq "" || [string index $line 0] eq "#" } {
+      continue
+    }
+    lappend entries $line
+  }
+  close $handle
+  foreach entry $entries {
+    lassign $entry pin_name gain
+    if { [get_pins -quiet $pin_name] eq "" } {
+      error "eco_vt: hold pin $pin_name is not in the design"
+    }
+    set start [vt_hold_slack $pin_name]
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -to [get_pins $pin_name] -path_delay min] 0] points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" } {
+        continue
+      }
+      set inst [get_cells -quiet -of_objects $pin]
+      if { $inst ne "" } {
+        lappend cells [get_full_name $inst]
+      }
+    }
+    set now $start
+    foreach name [lreverse $cells] {
+      if { $now - $start >= $gain } {
+        break
+      }
+      set dbinst [$block findInst $name]
+      if { $dbinst eq "NULL" || [$dbinst isDoNotTouch] || [[$dbinst getMaster] isBlock] } {
+        continue
+      }
+      set master [[$dbinst getMaster] getName]
+      if { [string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master] } {
+        continue
+      }
+      set slower [vt_slower $master]
+      if { $slower eq "" } {
+        continue
+      }
+      replace_cell $name $slower
+      if { [vt_worst_setup_through $name] < $vt_margin } {
+        replace_cell $name $master
+        continue
+      }
+      dict set slowed $name $master
+      set now [vt_hold_slack $pin_name]
+    }
+    puts "eco_vt hold: $pin_name from [format %.1f $start] to [format %.1f $now] ps (wanted +$gain ps)"
+    if { $now - $start < $gain } {
+      puts "eco_vt hold: $pin_name did not gain the [format %.1f $gain] ps it needs"
+    }
+  }
+}
+
+puts "eco_vt: [dict size $swapped] cells swapped to SLVT, [dict size $slowed] to a slower flavour"
 dict for {name master} $swapped {
   puts "eco_vt: $name $master -> [[[$block findInst $name] getMaster] getName]"
+}
+dict for {name master} $slowed {
+  puts "eco_vt: $name $master -> [[[$block findInst $name] getMaster] getName] (hold)"
 }
 vt_report after
 report_checks -path_delay max -group_path_count 3 -format end
