@@ -1,21 +1,21 @@
 name,figure,value
-engine,bench_bist_end_ns,25331
+engine,bench_bist_end_ns,25351
 engine,bench_bist_start_ns,20181
 engine,bench_clusters_per_kcycle,500
-engine,cell_area_um2,9940.56
-engine,core_area_um2,123942
-engine,die_area_um2,123942
-engine,excepted_endpoints,5128
+engine,cell_area_um2,10537.5
+engine,core_area_um2,129103
+engine,die_area_um2,129103
+engine,excepted_endpoints,5164
 engine,exceptions,20
-engine,hold_slack_ns,-0.213243
+engine,hold_slack_ns,0.000116
 engine,max_delays_ns,28.409
 engine,outline_ratio,2
 engine,period_ns,0.909
-engine,power_mw,278.073
-engine,setup_slack_ns,-0.2954
-engine,synth_cells,55356
-engine,timed_endpoints,118924
-engine,wire_length_um,629616
+engine,power_mw,277.753
+engine,setup_slack_ns,0.008221
+engine,synth_cells,56007
+engine,timed_endpoints,121918
+engine,wire_length_um,573324
 lane,bench_bist_end_ns,25351
 lane,bench_bist_start_ns,20181
 lane,bench_clusters_per_kcycle,500

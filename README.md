@@ -8,28 +8,29 @@ sixteen innovations. Registers sit on AHB-Lite, and an IEEE 1149.1 TAP starts an
 target is ASAP7 at 1.10 GHz with OpenROAD-flow-scripts; the four lanes are one hardened partition placed four
 times under the top.
 
-![The routed engine (engine-pass-16): four lanes around the spine, the spine's cells coloured by module](runs/engine_final.png)
+![The routed engine (engine-pass-16-eco): four lanes around the spine, the spine's cells coloured by module; drawn by `make picture`](runs/engine_final.png)
 
 The design is not signed off. The lane of run lane-routed-9 (lane-routed-8 built again from a clean build folder
-with the same figures, on the lane RTL of the freeze) routed with no marker, and its full `signoff run` passed
+with the same figures, on the lane RTL of the freeze) routed with no marker, and its full `signoff run` passes
 28 checks, with setup +7.9 ps and hold +0.2 ps in every mode; it is open on electrical, 23 pins over the slew
-limit after routing (up to 345.2 ps against 320 ps). A slew-only ECO round (`make lane-eco`) now gives a clean
+limit after routing (up to 345.2 ps against 320 ps). A slew-only ECO round (`make lane-eco`) gives a clean
 layout (lvs, routing, the deck and slack pass), but it routes every net again and leaves 7 other bank pins over
 the limit (458.3 ps), so the lane's final database stays the base flow's (runs/lane-routed-9.rst).
 
-The RTL changed after engine-pass-14 for six defects found at the engine's ports (table below), so every engine
-figure from a sign-off (engine-pass-13 and earlier) is of the RTL before them. engine-pass-15 took the new RTL
-to global route and read -57.7 ps behind `m_axi_wready`, in the W buffer that the throughput change had
-deepened; the buffer became a ring (commit c83f3df). engine-pass-16, on this RTL and the flow of commit
-90ea2f1, routed with no marker. A partial `signoff run` on it (slack, electrical, clocks, structure, constrained) passes
-clocks (57.5 ps of clock slew at TT), structure and constrained, and reads setup -11.2 ps
-at SS on one endpoint in func and mbist (a scan input), with shift and capture met, hold -7.7 ps at FF on 18
-endpoints in every mode, and one pin over the slew limit (the TAP's `trst_n` net, 378.2 ps), against
-engine-pass-13's -21.5 ps, -9.1 ps and 57 pins; every clock gate is clocked. The rest of its sign-off has not
-been run, and the ECO stage for those last misses has not been run on it (runs/engine-pass-15.rst).
+The RTL changed after engine-pass-14 for six defects found at the engine's ports (table below). engine-pass-16,
+on this RTL and the flow of commit 90ea2f1, routed with no marker, and the ECO stages on its routed database
+(commits 5d4f08f and 520e4fd, runs/engine-pass-15.rst) give engine-pass-16-eco, the engine's final database:
+`make engine-eco` repairs slew, setup (with one capture clock made later) and hold and routes every net again,
+and `make engine-eco-vt` swaps threshold flavours, which changes no wire. Its full `signoff run` meets setup and
+hold in every mode (+8.2 ps at SS, +0.1 ps at FF) and passes 25 checks, gatesim, equiv, rtl, crossings,
+structure, clocks (56.7 ps of clock slew at TT, port skew 44.7 ps at FF), power, lvs and routing among them; the
+deck failed only on its stale pending row, which the run asked to remove and which is gone. It is open on three: one pin over the slew limit (a tie cell 200 um from the TAP register it ties),
+the static IR drop (3.65% on VDD and 5.06% on VSS against 2.0%, at a workload of 277.7 mW where the grid was
+sized for 170 mW), and levels, which needs the lane to pass. The project's flat timing of both netlists misses
+hold by 2.3 ps on one path from a lane into the top. The figures are in the table below.
 
-Release 1.0 has not been made: the engine's misses above and the lane's electrical miss stand, and
-`make signoff` has not been run on this RTL.
+Release 1.0 has not been made: the engine's and the lane's misses above stand, and `make signoff` has not been
+run from a clean checkout.
 
 The RTL is frozen (see the specification, RTL freeze). Since the freeze it changed for these reasons, each a
 failing test, now part of the benches, or a report:
@@ -46,13 +47,13 @@ failing test, now part of the benches, or a report:
 | a crossing's source loads its payload only out of reset and once the destination has seen the request drop, so no snapshot changes under capture when `rst_n` falls | handshake unit bench (tb/unit/handshake_tb.sv) | 34c1e88 |
 | the W output buffer of the call burst change is a ring read at a pointer, so `m_axi_wready` reaches no clock gate enable | engine-pass-15's global route report: -57.7 ps from `m_axi_wready` | c83f3df |
 
-The last seven changes come after every layout run recorded in runs/ up to engine-pass-14 and lane-routed-8. None of
-them touches the lane's RTL.
+The last seven changes come after every layout run recorded in runs/ up to engine-pass-14 and lane-routed-8; the
+engine of engine-pass-16 and its ECO stages carries all of them. None of them touches the lane's RTL.
 
 ## Targets and results
 
-Figures name the run that made them; the runs are recorded in runs/ with their commits. Engine rows that name
-engine-pass-13 are of the RTL before the six port defects; engine-pass-16's sign-off has not been completed.
+Figures name the run that made them; the runs are recorded in runs/ with their commits. engine-pass-16-eco is
+engine-pass-16 after its ECO stages, the engine's final database; its own checks ran with lane-routed-9.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -63,22 +64,23 @@ engine-pass-13 are of the RTL before the six port defects; engine-pass-16's sign
 | Lane cells | 23,000 (estimate), ceiling 69,000 | 53,881 after synthesis | lane-resized-2 |
 | Top's own cells | 55,000 planned, ceiling 82,500 | 56,015 in the top's synthesis | engine-pass-16 |
 | Lane utilization | 56 to 58% | 57.18% on the routed lane | lane-routed-9 sign-off |
-| Outline | 2:1, channels at most 10 um, at most 130,000 um2 | 508.14 x 254.07 um (129,103 um2); 9.86 um channels on the routed engine (pass) | engine-pass-13 sign-off and signoff/final_targets.sh |
+| Outline | 2:1, channels at most 10 um, at most 130,000 um2 | 508.14 x 254.07 um (129,103 um2); 9.86 um channels on the routed engine (pass) | engine-pass-16-eco sign-off and signoff/final_targets.sh |
 | Setup, lane, 909 ps | met in every mode, SS to FF | +7.9 ps at SS (func and mbist), +124.4 ps in shift and capture | lane-routed-9 sign-off |
 | Hold, lane | met in every mode | +0.2 ps at FF in every mode | lane-routed-9 sign-off |
 | Clock slew, lane | at most 60 ps at TT | 33.7 ps (pass); port skew 41.7 ps at SS against 45.45 ps | lane-routed-9 sign-off |
 | Slew and load, lane | Liberty limits | 4 pins at SS at up to 345.2 ps and 19 at FF at up to 329.7 ps against 320 ps (miss); a slew-only ECO round gives a clean layout but leaves 7 pins at SS (458.3 ps) | lane-routed-9 sign-off; its ECO round |
-| Setup, engine | met in every mode, SS to FF | -11.2 ps at SS in func and mbist (1 endpoint, a scan input) (miss); shift and capture met | engine-pass-16, partial sign-off |
-| Hold, engine | met in every mode | -7.7 ps at FF (18 endpoints) and -6.9 ps at SS (6 endpoints) in every mode (miss) | engine-pass-16, partial sign-off |
-| Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 57.5 ps at TT (pass); port skew 44.9 ps at FF (pass) | engine-pass-16, partial sign-off |
-| Slew and load, engine | Liberty limits | 1 pin over 320 ps, u_tap/jtag_tdo's set pin on the `trst_n` net at 378.2 ps (miss); no load misses | engine-pass-16, partial sign-off |
-| Connectivity, engine | every register clocked, netlist equal to the RTL | every clock gate clocked (structure passes); rtl, crossings and gatesim pass on the global-route netlist, not yet run on the routed one | engine-pass-16, partial sign-off and a scratch sign-off of its global route |
-| SLVT share | at most 28% | 17.48% over engine and four lanes (pass) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
-| Scan chains | 32, within 2% | 1,298 to 1,299 flops (0.08%, pass); the shift simulation needs the chain file, which the hand-off did not write on this engine (it passed through all 32 chains on engine-pass-8) | engine-pass-13, signoff/final_targets.sh |
-| Scan wire share | under 8% | 5.43% of signal wire (pass; engine-pass-8 8.46%) | engine-pass-13 with lane-routed-8, signoff/final_targets.sh |
-| Static IR drop | engine 2.0%, lane 0.4% | lane 0.35% at the workload; engine not measured on engine-pass-13, whose workload failed on the final netlist; 4.71% VDD and 5.94% VSS on engine-pass-8's older grid (miss) | lane-routed-8, engine-pass-8 sign-off |
-| BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass, 8,527 cycles, on both levels' final netlists; not run on engine-pass-13 | engine-pass-8 with lane-routed-3, signoff/bist_netlist.sh |
-| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine: router clean, lvs passes, deck fails M7.W.2 on the grid's 80 M7 straps (1.6 um against at most 0.64 um, miss); ASAP7 has no antenna rules | lane-routed-8, engine-pass-13 sign-off |
+| Setup, engine | met in every mode, SS to FF | +8.2 ps at SS in func and mbist, +196.8 ps in shift and capture (pass) | engine-pass-16-eco sign-off |
+| Hold, engine | met in every mode | +0.1 ps at FF and +9.8 ps at SS in every mode (pass) | engine-pass-16-eco sign-off |
+| Clocks, engine | clock slew at most 60 ps at TT, port skew at most 45.45 ps | clock slew 56.7 ps at TT (pass); port skew 44.7 ps at FF (pass) | engine-pass-16-eco sign-off |
+| Slew and load, engine | Liberty limits | 1 pin over 320 ps: u_tap/jtag_tdo's set pin, tied high by a TIEHIx1 200 um away, 381.5 ps at SS to 384.0 ps at FF (miss); no load misses | engine-pass-16-eco sign-off |
+| Connectivity, engine | every register clocked, netlist equal to the RTL | every clock gate clocked (structure passes); equiv, rtl, crossings and gatesim (22 of 22 gate-level runs) pass on the routed netlist | engine-pass-16-eco sign-off |
+| Flat timing | both levels' netlists met together | hold -2.3 ps at FF in every mode on one path, u_lane2's BIST fail address into the top's lane_bist_fail_addr[65], which the engine's own sign-off on the lane's fast view passes (miss); setup +10.2 ps at SS; engine-pass-16 before the ECO stages read -12.0 ps at FF | engine-pass-16-eco with lane-routed-9, signoff/flat_timing.sh |
+| SLVT share | at most 28% | 17.41% over engine and four lanes (pass) | engine-pass-16-eco with lane-routed-9, signoff/final_targets.sh |
+| Scan chains | 32, within 2% | 1,307 to 1,308 flops (0.08%, pass); the shift simulation passes through all 32 chains and the lane's 8 | engine-pass-16-eco with lane-routed-9, signoff/final_targets.sh and signoff/scan_shift.sh |
+| Scan wire share | under 8% | 5.44% of signal wire (pass) | engine-pass-16-eco with lane-routed-9, signoff/final_targets.sh |
+| Static IR drop | engine 2.0%, lane 0.4% | lane 0.35% at the workload (pass); engine 3.65% on VDD and 5.06% on VSS at the workload (277.7 mW), fed at the M9 straps under the bumps (miss) | lane-routed-9 and engine-pass-16-eco sign-off |
+| BIST fault simulation | every stuck bit flagged, under 50,000 cycles | 21 of 21 runs pass (a clean run and each of the 20 SRAMs stuck in turn, each flagged alone), 8,527 cycles, on both levels' final netlists (pass) | engine-pass-16-eco with lane-routed-9, signoff/bist_netlist.sh |
+| DRC, LVS, antennas | clean | lane: router and deck clean, lvs passes; engine: router clean, lvs passes, the deck's judged rules clean on 266 of 1,326 windows (pass); ASAP7 has no antenna rules | lane-routed-9 and engine-pass-16-eco sign-off |
 
 ## Layout of the repository
 
@@ -111,6 +113,8 @@ and runs `signoff --early` at both levels and the floorplan check. `.ci/run` cal
 | `make unit` | unit benches |
 | `make cases` | regenerates tests/cases |
 | `make lane-final`, `make engine-final` | a level through GDS (stages: synth, floorplan, global-place, place, cts, route) |
+| `make engine-eco`, `make engine-eco-vt` | the engine's ECO stages on its routed database; the second gives the final database (build/flow/engine/results/asap7/engine/eco_vt) |
+| `make picture` | runs/engine_final.png from the final engine |
 | `make handoff` | GDS, LEF, netlists, SPEF, SDC, both levels' Liberty per corner and the engine's scan chain definitions (DEF) in build/handoff |
 | `make signoff` | the hand-off, then `signoff run` at both levels and the project's own checks with their self-tests, side by side; `SIGNOFF_ARGS=--record` records both levels' figures in runs/signoff.csv |
 
@@ -122,25 +126,33 @@ SLVT share, chain balance, scan wire share) and bist_netlist.sh, each with a sel
 Every miss stands in tb/pending with its figure and run.
 
 - Lane: electrical, 23 pins over the slew limit after routing in lane-routed-9 (4 at SS on the banks' nets,
-  19 scan enable pins at FF). The slew-only ECO round (`make lane-eco`) now writes a clean layout, but it routes
+  19 scan enable pins at FF). The slew-only ECO round (`make lane-eco`) writes a clean layout, but it routes
   every net again and leaves 7 bank pins over the limit (runs/lane-routed-9.rst), so its database is not used.
-- Engine: the RTL after the six port defects has been laid out to global route (engine-pass-16) and has not
-  been through sign-off; engine-pass-13's sign-off figures stand in the table and in tb/pending until it has.
-  engine-pass-14's flow, which engine-pass-16 uses, answers engine-pass-13's misses (M7 straps of 0.544 um, far
-  clock loads, long wires and wide nets, setup margin); the clock gate that engine-pass-13's tree stage left
-  without a clock is put back by the tree stage, and flow/engine/clock_pin_fix.tcl does the same on a routed
-  database. Hold buffers that setup cannot afford after global route come out in a step of their own
-  (flow/engine/hold_trim.tcl).
+  The SS pins hang on one BUFx2 74 um from its loads; its SLVT flavour reads exactly 320.0 ps in the flow's own
+  timing, no margin, so a larger buffer and a route are needed, then new lane views and the engine again.
+- Engine, static IR drop: 3.65% on VDD and 5.06% on VSS against 2.0%, worst in the channel between lanes 0
+  and 1, at 277.7 mW of workload where the grid (flow/engine/pdn.tcl, sized with flow/engine/grid_model.py)
+  assumed 170 mW. VSS has one strap under each of its bumps where VDD has two. A grid change is a new engine
+  from the floorplan.
+- Engine, electrical: the TAP's `jtag_tdo` register has its set pin tied high by a TIEHIx1 200 um away, and
+  that wire's slew is 381.5 ps. The ECO round's slew repair does not take tie nets; a tie beside the register
+  and a route of that net are needed.
+- Engine, ECO stages: flow/common/eco.tcl does not set the flow's dont-use list, so its slew repair put HB1xp67
+  hold cells on 14 long nets as repeaters, which the threshold round then made up for. Its timing reads one
+  SPEF for both corners, and in it one hold endpoint that sign-off read at -0.19 ps stood at +8.9 ps, so
+  flow/engine/eco_hold_pins.txt names that endpoint for the threshold round. Both belong in the next round.
+- Levels: the engine's sign-off needs the lane's to pass, so it stays open with the lane.
 - An ECO round routes every net again in detail: with only the touched nets' wires removed, the router routed
   the lane's every net again over the old wires (645,557 markers), and the engine's clock pin stage, which
-  touches one net, read 2,302 markers at 80% of its first pass (engine-pass-13). OpenROAD's modes cannot be
-  added inside the flow's stages (a scene defined after loading stops it when wires are estimated), so
-  mode-aware repair goes through the flow mode, which now times the scan modes' hold.
+  touches one net, read 2,302 markers at 80% of its first pass (engine-pass-13); engine-pass-16's round took
+  92 minutes at 12 threads. OpenROAD's modes cannot be added inside the flow's stages (a scene defined after
+  loading stops it when wires are estimated), so mode-aware repair goes through the flow mode, which times the
+  scan modes' hold.
+- Steps that changed nothing on engine-pass-16 stay in the flow: flow/engine/clock_pin_fix.tcl found every clock
+  gate clocked, and flow/engine/hold_trim.tcl found no hold buffer to remove.
 - With write responses 400 cycles after the last beat, beyond the latencies the specification gives, the
   workload measures 487 clusters per 1,000 cycles (runs/mutant-survivors.rst).
 - Release 1.0 needs one `make signoff` from a clean checkout. The stages are content-stamped, so a clean
-  checkout reuses a build folder whose stages are current; the hand-off and the signoff target's parts were
-  made ready for it (the engine's views, abstract and chain file count their scripts by content, and the
-  sign-off runs and own checks run side by side), but it has not been run.
+  checkout reuses a build folder whose stages are current; it has not been run.
 
 The four-state check's self-test fails for each reset left out, `hresetn` included.
