@@ -266,15 +266,18 @@ $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/cts.done $(ENGINE_BUILD)/stamps/rout
 ENGINE_GDS_ARGS = ADDITIONAL_GDS=$(LANE_VIEWS)/$(LANE_ABSTRACT_SOURCE).gds
 
 # Clock gates that the tree stage left without a clock go back on their neighbour's clock, on the routed database
-# (flow/engine/clock_pin_fix.tcl, engine-pass-13); the stage changes nothing when every gate has a clock
+# (flow/engine/clock_pin_fix.tcl, the ECO of engine-pass-13). It ran between route and finish from commit e784b7f
+# up to commit bd45659; on engine-pass-16 it found all 136 clock gates clocked and changed nothing, since the tree
+# stage now keeps every gate on its clock. It stays in the tree outside the build: make engine-clock-pins runs it on
+# the base variant's 5_route.odb.
 $(ENGINE_BUILD)/stamps/clock_pins.hash: $(FLOW_ROOT)/flow/engine/clock_pin_fix.tcl flow-stamps
 	$(flow_stamp)
 
-$(ENGINE_BUILD)/clock_pins.done: $(ENGINE_BUILD)/route.done $(ENGINE_BUILD)/stamps/clock_pins.hash
+.PHONY: engine-clock-pins
+engine-clock-pins: $(ENGINE_BUILD)/route.done $(ENGINE_BUILD)/stamps/clock_pins.hash
 	$(call flow_orfs,engine) run RUN_SCRIPT=$(FLOW_ROOT)/flow/engine/clock_pin_fix.tcl RUN_LOG_NAME_STEM=clock_pins
-	touch $@
 
-$(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/clock_pins.done
+$(ENGINE_BUILD)/finish.done: $(ENGINE_BUILD)/route.done
 	$(call flow_orfs,engine) do-finish
 	$(call flow_orfs,engine) $(ENGINE_GDS_ARGS) do-gds
 	touch $@

@@ -148,8 +148,11 @@ Every miss stands in tb/pending with its figure and run.
   92 minutes at 12 threads. OpenROAD's modes cannot be added inside the flow's stages (a scene defined after
   loading stops it when wires are estimated), so mode-aware repair goes through the flow mode, which times the
   scan modes' hold.
-- Steps that changed nothing on engine-pass-16 stay in the flow: flow/engine/clock_pin_fix.tcl found every clock
-  gate clocked, and flow/engine/hold_trim.tcl found no hold buffer to remove.
+- The clock pin stage of engine-pass-13's ECO (flow/engine/clock_pin_fix.tcl) ran between route and finish
+  from commit e784b7f up to commit bd45659 and found all 136 clock gates of engine-pass-16 clocked; the layout
+  no longer needs it, so it stays in the tree outside the build and CI (`make engine-clock-pins`). The hold trim
+  after global route (flow/engine/hold_trim.tcl) stays in the flow, though it found no buffer to remove on
+  engine-pass-16.
 - With write responses 400 cycles after the last beat, beyond the latencies the specification gives, the
   workload measures 487 clusters per 1,000 cycles (runs/mutant-survivors.rst).
 - Release 1.0 needs one `make signoff` from a clean checkout. The stages are content-stamped, so a clean
